@@ -1,0 +1,262 @@
+# GVRX test case writer
+
+import os
+
+from gvrx_model import (
+    Block, Engine, ModelError, Slot, map_frame, stream_frame, unpack, pixel_bits,
+    REC_BEAT, REC_WAIT, REC_TREADY, REC_RREADY, REC_RESET, REC_MARK, REC_END,
+    SEQ_PIX, SEQ_OPT, SEQ_FEND, SEQ_LOOSE, SEQ_CHECK, SEQ_MARK, RES_REQ, RES_CHECK, STREAMS,
+)
+
+NO_RECORD = 0xFFFFFFFF
+STIM_LIMIT = 65536
+SEQUENCE_LIMIT = 16384
+SLOT_LIMIT = 1024
+PIXEL_LIMIT = 1 << 20
+RESEND_LIMIT = 4096
+LOOSE_LIMIT = 4096
+RESET_RX = 1
+RESET_CORE = 2
+
+
+class Case:
+    """Stimulus and expected results of one testbench run."""
+
+    def __init__(self, name, seed, rng, rx_period_ps=2482.44, latency_limit=400):
+        self.name = name
+        self.seed = seed
+        self.rng = rng
+        self.rx_period_ps = rx_period_ps
+        self.latency_limit = latency_limit
+        self.records = []
+        self.engine = Engine(self)
+        self.slots = []
+        self.pixels = []
+        self.loose_rows = []
+        self.checkpoints = 0
+        self.pending_idle = 0
+        self.blocks = {}
+        self.watchdog = 0
+        self.rx_cycles = 0
+
+    # frame slots and expected images
+
+    def new_slot(self, stream, state, source):
+        while len(self.pixels) % 16:
+            self.pixels.append(0)
+        bits = pixel_bits(state.fmt)
+        count = (8 * len(source.data)) // bits
+        pixels = unpack(source.data, state.fmt, count)
+        packets = (len(source.data) + state.payload_bytes - 1) // state.payload_bytes
+        slot = Slot(len(self.slots), stream, state.fmt, state.width, state.payload_bytes,
+                    source.block, len(self.pixels), pixels, packets)
+        self.slots.append(slot)
+        self.pixels.extend(pixels)
+        if self.engine.loose and self.engine.loose_check:
+            slot.loose_base = len(self.loose_rows)
+            packet_bits = 8 * state.payload_bytes
+            for packet_id in range(1, packets + 1):
+                start = (packet_id - 1) * packet_bits
+                end = min(packet_id * packet_bits, 8 * len(source.data))
+                first = -(-start // bits)
+                last = min(end // bits, count)
+                self.loose_rows.append((slot.index, packet_id, max(0, last - first)))
+        else:
+            slot.loose_base = 0
+        return slot
+
+    # stimulus records
+
+    def record(self, op, arg=0, ctl=0, nbytes=0, data=0):
+        self.records.append((op, arg, ctl, nbytes, data))
+        return len(self.records) - 1
+
+    def idle(self, cycles):
+        self.pending_idle += cycles
+
+    def beats(self, frame):
+        return [frame[index:index + 32] for index in range(0, len(frame), 32)]
+
+    def send(self, frame, bad=False, block=None, apply=True, reset_at=None, reset_which=0):
+        """Drive one frame; returns what the engine did with it."""
+        first = len(self.records)
+        chunks = self.beats(frame)
+        if reset_at is not None and len(chunks) - reset_at > 15:
+            raise ModelError("frame runs past the reset")
+        for index, chunk in enumerate(chunks):
+            if reset_at is not None and index == reset_at:
+                self.record(REC_RESET, reset_which, 0, 0, 16 | ((len(chunks) - index) << 8))
+                self.rx_cycles += 16
+                first += 1
+            last = index == len(chunks) - 1
+            ctl = (1 if last else 0) | (2 if (last and bad) else 0)
+            idle = self.pending_idle if index == 0 else 0
+            self.pending_idle = 0
+            self.rx_cycles += idle + 1
+            self.record(REC_BEAT, idle, ctl, len(chunk), int.from_bytes(chunk, "little"))
+        if reset_at is None:
+            return self.engine.frame(frame, bad, block, first, apply)
+        result = self.engine.frame(frame, bad, block, first, apply=False)
+        self.apply_reset(reset_which)
+        return result
+
+    def reset(self, which):
+        """Reset between frames, at the current point of the stimulus."""
+        self.record(REC_RESET, which, 0, 0, 16)
+        self.rx_cycles += 16
+        self.apply_reset(which)
+
+    def apply_reset(self, which):
+        if not self.engine.loose:
+            raise ModelError("reset outside a loose window")
+        if which & RESET_RX:
+            self.engine.reset_rx()
+        if which & RESET_CORE:
+            self.engine.reset_core()
+
+    def configure(self, stream, fmt, width, payload_bytes, port, vlan=None, gap=16):
+        """Map a port to a stream and set its format, with room for the command queue."""
+        self.send(map_frame(stream, port, 1, vlan))
+        self.idle(gap)
+        self.send(stream_frame(stream, fmt, width, payload_bytes, vlan))
+        self.idle(gap)
+
+    def block(self, port, fmt, width, height, payload_bytes, headers=None):
+        number = self.blocks.get(port, 0x100 + 7 * port % 0x300)
+        self.blocks[port] = (number + 1) & 0xFFFF or 1
+        return Block(self.rng, port, fmt, width, height, payload_bytes, number, headers)
+
+    def tready(self, mode, percent=100, longest=1):
+        self.record(REC_TREADY, mode, 0, 0, percent | (longest << 8))
+
+    def rready(self, mode, percent=100, longest=1):
+        self.record(REC_RREADY, mode, 0, 0, percent | (longest << 8))
+
+    def wait(self, quiet=16, timeout=20000):
+        self.checkpoints += 1
+        self.engine.checkpoint(self.checkpoints)
+        self.record(REC_WAIT, self.checkpoints, 0, 0, quiet | (timeout << 32))
+        self.watchdog += quiet + 2000
+
+    def begin_loose(self, check_resends=False):
+        self.engine.begin_loose(check_resends)
+
+    def mark_start(self, identifier):
+        self.record(REC_MARK, identifier)
+
+    def mark_end(self, identifier, stream, pixels):
+        self.engine.emit(stream, (SEQ_MARK, identifier, pixels))
+
+    def end(self, quiet=200, timeout=20000):
+        self.checkpoints += 1
+        self.engine.checkpoint(self.checkpoints)
+        self.record(REC_END, self.checkpoints, 0, 0, quiet | (timeout << 32))
+        self.watchdog += quiet + 2000
+
+    # files read by the testbench
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        title = "// Generated by model/gen_cases.py (case %s, seed %d); do not edit\n" % (self.name, self.seed)
+
+        # stimulus: op, arg, control, byte count, data
+        if len(self.records) > STIM_LIMIT:
+            raise ModelError("%s: %d stimulus records" % (self.name, len(self.records)))
+        with open(os.path.join(folder, "stim.hex"), "w") as handle:
+            handle.write(title)
+            for op, arg, ctl, nbytes, data in self.records:
+                handle.write("%02x%08x%02x%02x%064x\n" % (op, arg, ctl, nbytes, data))
+
+        # expected sequence, stream by stream
+        starts = []
+        entries = []
+        for stream in range(STREAMS):
+            starts.append(len(entries))
+            for entry in self.engine.sequence[stream]:
+                entries.append((stream, entry))
+        starts.append(len(entries))
+        if len(entries) > SEQUENCE_LIMIT:
+            raise ModelError("%s: %d sequence entries" % (self.name, len(entries)))
+        with open(os.path.join(folder, "sequence.hex"), "w") as handle:
+            handle.write(title)
+            for stream, entry in entries:
+                kind = entry[0]
+                words = [0, 0, 0, 0]
+                slot = 0
+                if kind in (SEQ_PIX, SEQ_OPT):
+                    slot, words[0], words[1] = entry[1], entry[2], entry[3]
+                elif kind == SEQ_FEND:
+                    slot = entry[1]
+                    words = [entry[2], entry[3], entry[4], NO_RECORD if entry[5] is None else entry[5]]
+                elif kind == SEQ_LOOSE:
+                    slot = entry[1]
+                    words = [self.slots[slot].loose_base, self.slots[slot].packets, int(entry[2]), 0]
+                elif kind == SEQ_CHECK:
+                    words[0] = entry[1]
+                elif kind == SEQ_MARK:
+                    words[0], words[1] = entry[1], entry[2]
+                handle.write("%02x%02x%04x%08x%08x%08x%08x\n" % (kind, stream, slot, *words))
+
+        # frame slots
+        if len(self.slots) > SLOT_LIMIT or len(self.pixels) > PIXEL_LIMIT:
+            raise ModelError("%s: too many slots or pixels" % self.name)
+        with open(os.path.join(folder, "frames.hex"), "w") as handle:
+            handle.write(title)
+            for slot in self.slots:
+                handle.write("%02x%02x%04x%08x%04x%04x%08x%08x\n" % (
+                    slot.stream, slot.fmt, slot.width, slot.height, slot.payload_bytes, slot.block,
+                    slot.base, len(slot.pixels)))
+
+        # expected pixels, sixteen a line, pixel 0 in the low bits
+        while len(self.pixels) % 16:
+            self.pixels.append(0)
+        with open(os.path.join(folder, "pixels.hex"), "w") as handle:
+            handle.write(title)
+            for index in range(0, len(self.pixels), 16):
+                handle.write("".join("%04x" % value for value in reversed(self.pixels[index:index + 16])) + "\n")
+
+        # expected resend requests
+        if len(self.engine.resends) > RESEND_LIMIT:
+            raise ModelError("%s: too many resend requests" % self.name)
+        with open(os.path.join(folder, "resend.hex"), "w") as handle:
+            handle.write(title)
+            for entry in self.engine.resends:
+                kind = entry[0]
+                data = 0
+                record = NO_RECORD
+                if kind == RES_REQ:
+                    _, stream, block, first, last, record = entry
+                    data = first | (last << 24) | (stream << 48) | (block << 64)
+                elif kind == RES_CHECK:
+                    data = entry[1]
+                handle.write("%02x%08x%032x\n" % (kind, record, data))
+
+        # packets of loose frames with their whole pixels
+        if len(self.loose_rows) > LOOSE_LIMIT:
+            raise ModelError("%s: too many loose packets" % self.name)
+        with open(os.path.join(folder, "loose.hex"), "w") as handle:
+            handle.write(title)
+            for slot, packet_id, count in self.loose_rows:
+                handle.write("%04x%06x%06x\n" % (slot, packet_id, count))
+            if not self.loose_rows:
+                handle.write("0000000000000000\n")
+
+        # parameters
+        params = [0] * 48
+        params[0] = int(round(self.rx_period_ps * 100))
+        params[1] = len(self.records)
+        params[2] = len(entries)
+        params[3] = len(self.slots)
+        params[4] = len(self.engine.resends)
+        params[5] = len(self.loose_rows)
+        params[6] = self.watchdog + 6 * self.rx_cycles + 20000
+        params[7] = self.latency_limit
+        params[8] = len(self.pixels) // 16
+        for stream in range(STREAMS + 1):
+            params[9 + stream] = starts[stream]
+        with open(os.path.join(folder, "params.hex"), "w") as handle:
+            handle.write(title)
+            for value in params:
+                handle.write("%08x\n" % value)
+        return folder

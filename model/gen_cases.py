@@ -1,0 +1,526 @@
+#!/usr/bin/env python3
+# GVRX test case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+
+from gvrx_model import (
+    Headers, ModelError, map_frame, stream_frame, config_frame, pixel_bits,
+    MONO8, MONO10P, MONO12P, MONO10PACKED, MONO12PACKED, READY_HIGH, READY_LOW, READY_RANDOM,
+)
+from case_writer import Case, RESET_RX, RESET_CORE
+
+SEED = 20240611
+
+
+def port_of(stream):
+    return 0xC000 + 16 * stream + 3
+
+
+def full_steps(block):
+    return ["L"] + list(range(1, block.count + 1)) + ["T"]
+
+
+def send_step(case, block, step, idle=0, expect=None):
+    """Send one step of a block: L leader, T trailer, k payload, ('bad', k), ('data', k)."""
+    case.idle(idle)
+    number = step[1] if isinstance(step, tuple) else step
+    if isinstance(number, int) and not 1 <= number <= block.count:
+        raise ModelError("%s: block %d has no packet %d" % (case.name, block.block, number))
+    if step == "L":
+        result = case.send(block.leader(), block=block)
+    elif step == "T":
+        result = case.send(block.trailer(), block=block)
+    elif isinstance(step, tuple) and step[0] == "bad":
+        result = case.send(block.payload(step[1]), bad=True, block=block)
+    else:
+        result = case.send(block.payload(step), block=block)
+    if expect is not None and result != expect:
+        raise ModelError("%s: step %s of block %d gave %s, not %s" % (case.name, step, block.block, result, expect))
+    return result
+
+
+def send_block(case, block, steps=None, idle=0):
+    results = []
+    for step in steps or full_steps(block):
+        results.append(send_step(case, block, step, idle))
+    return results
+
+
+def interleave(case, plans, idle=None):
+    """Send several blocks packet by packet in turn; plans are (block, steps)."""
+    queues = [(block, list(steps or full_steps(block))) for block, steps in plans]
+    while any(steps for _, steps in queues):
+        for block, steps in queues:
+            if steps:
+                send_step(case, block, steps.pop(0), idle() if idle else 0)
+
+
+def height_for(width, pixels):
+    return max(1, pixels // width)
+
+
+# Sustained traffic of eight streams in every format
+
+def case_workload(seed):
+    rng = random.Random(seed)
+    case = Case("workload", seed, rng)
+    setups = [
+        (0, MONO8, 1024, 1464, Headers()),
+        (5, MONO10P, 1000, 1466, Headers(vlan=0x0123)),
+        (9, MONO12P, 640, 4001, Headers(extended=True, block_high=0x0A0B0C0D0E0F)),
+        (13, MONO10PACKED, 800, 1501, Headers(ip_options=2)),
+        (18, MONO12PACKED, 512, 8999, Headers(vlan=0x0FFE, extended=True, id_high=0x5A)),
+        (22, 5, 333, 997, Headers(trailing=4)),
+        (27, 6, 2048, 8964, Headers()),
+        (31, 7, 100, 555, Headers(ip_options=1, trailing=7)),
+    ]
+    for stream, fmt, width, payload, headers in setups:
+        case.configure(stream, fmt, width, payload, port_of(stream), vlan=headers.vlan)
+    case.tready(READY_RANDOM, 96, 3)
+    for frame in range(2):
+        plans = []
+        for stream, fmt, width, payload, headers in setups:
+            height = height_for(width, rng.randrange(5000, 9000))
+            block = case.block(port_of(stream), fmt, width, height, payload, headers)
+            plans.append((block, None))
+        interleave(case, plans, idle=lambda: rng.choice((0, 1, 1, 2)))
+    case.end()
+    return case
+
+
+# Peak rate: bursts of six back-to-back 1,464-byte Mono8 packets at 1.6 ns
+
+def case_peak(seed):
+    rng = random.Random(seed)
+    case = Case("peak", seed, rng, rx_period_ps=1600.0)
+    stream = 3
+    case.configure(stream, MONO8, 976, 1464, port_of(stream))
+    case.tready(READY_HIGH)
+    for burst in range(3):
+        block = case.block(port_of(stream), MONO8, 976, 9, 1464)
+        send_step(case, block, "L")
+        case.idle(24)
+        case.mark_start(burst)
+        for packet_id in range(1, 7):
+            send_step(case, block, packet_id, expect="in order")
+        case.mark_end(burst, stream, 6 * 1464)
+        send_step(case, block, "T")
+        case.wait()
+    case.end()
+    return case
+
+
+# Every format, back-to-back packets of one stream, payloads not a multiple of the pixel
+
+def case_formats(seed):
+    rng = random.Random(seed)
+    case = Case("formats", seed, rng)
+    setups = [
+        (2, MONO8, 200, 1001, 2400),
+        (6, MONO10P, 320, 1466, 3200),
+        (11, MONO12P, 256, 37, 1024),
+        (14, MONO10PACKED, 160, 8999, 6400),
+        (17, MONO12PACKED, 96, 301, 1920),
+        (21, 5, 48, 5, 192),
+        (26, 6, 1000, 8964, 12000),
+        (30, 7, 17, 1, 34),
+        (8, MONO10P, 40, 3, 240),
+        (19, MONO12P, 16, 1, 32),
+        (24, MONO12PACKED, 64, 7, 320),
+        (1, MONO10PACKED, 33, 11, 330),
+    ]
+    for stream, fmt, width, payload, pixels in setups:
+        bits = pixel_bits(fmt)
+        if bits != 8 and (8 * payload) % bits == 0:
+            raise ModelError("payload is a multiple of the pixel")
+        case.configure(stream, fmt, width, payload, port_of(stream))
+        for frame in range(2):
+            block = case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+            send_block(case, block)
+        case.idle(4)
+    case.end()
+    return case
+
+
+# Gaps, resends, bad frames and second holes in 10p, 12p and the legacy formats
+
+def case_gaps(seed):
+    rng = random.Random(seed)
+    case = Case("gaps", seed, rng)
+    streams = {
+        4: (MONO10P, 500, 1466),
+        12: (MONO12P, 400, 1465),
+        20: (MONO12PACKED, 150, 301),
+        28: (MONO10PACKED, 90, 1001),
+    }
+    for stream, (fmt, width, payload) in streams.items():
+        case.configure(stream, fmt, width, payload, port_of(stream))
+    case.rready(READY_RANDOM, 70, 12)
+
+    # frames two cycles apart, at about the 100GbE line rate, so that the divider holds fit in the FIFO
+    def send(b, steps=None):
+        send_block(case, b, steps, idle=2)
+
+    def block(stream, packets):
+        fmt, width, payload = streams[stream]
+        pixels = packets * 8 * payload // pixel_bits(fmt)
+        return case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+
+    # single loss, resend before the trailer
+    b = block(4, 8)
+    send(b, ["L", 1, 2, 4, 5, 3, 6] + list(range(7, b.count + 1)) + ["T"])
+
+    # late resend after the trailer, then the next frame
+    b = block(12, 7)
+    n = b.count
+    send(b, ["L"] + [k for k in range(1, n + 1) if k != 4] + ["T", 4])
+    b = block(12, 4)
+    send(b)
+
+    # two packets lost in a row, resent in order
+    b = block(4, 8)
+    send(b, ["L", 1, 2, 5, 6, 3, 4] + list(range(7, b.count + 1)) + ["T"])
+
+    # out-of-order resend, then the right order
+    b = block(12, 8)
+    send(b, ["L", 1, 2, 5, 6, 4, 3, 4] + list(range(7, b.count + 1)) + ["T"])
+
+    # second hole while the first is open
+    b = block(4, 9)
+    send(b, ["L", 1, 3, 4, 6, 7, 2, 5] + list(range(8, b.count + 1)) + ["T"])
+
+    # bad frames in order, resent later
+    b = block(12, 8)
+    send(b, ["L", 1, 2, ("bad", 3), 4, 5, 3, ("bad", 6), 7, 6] + list(range(8, b.count + 1)) + ["T"])
+
+    # late resend in 10p, then the next frame
+    b = block(4, 6)
+    send(b, ["L"] + [k for k in range(1, b.count + 1) if k != 3] + ["T", 3])
+
+    # first packet lost, and last packet lost
+    b = block(4, 6)
+    send(b, ["L", 2, 3, 1] + list(range(4, b.count)) + ["T"])
+
+    # open hole abandoned by the next leader, its resend then stale
+    a = block(12, 5)
+    send(a, ["L", 1, 3] + list(range(4, a.count + 1)) + ["T"])
+    b = block(12, 5)
+    send(b, ["L", 1])
+    send_step(case, a, 2, idle=2, expect="stale")
+    send(b, list(range(2, b.count + 1)) + [2, "T"])
+
+    # legacy formats with odd payloads, gaps and resends, requests taken at once
+    case.rready(READY_HIGH)
+    b = block(20, 13)
+    send(b, ["L", 1, 3, 4, 2, 5, 7, 8, 9, 6, ("bad", 10), 11, 10] + list(range(12, b.count + 1)) + ["T"])
+    b = block(28, 8)
+    send(b, ["L", 1, 2, 4, 3, 6] + list(range(7, b.count + 1)) + ["T", 5])
+    b = block(28, 4)
+    send(b)
+
+    # two streams with holes interleaved
+    c = block(20, 6)
+    d = block(4, 6)
+    interleave(case, idle=lambda: 2, plans=[(c, ["L", 1, 2, 4, 5, 3, 6] + list(range(7, c.count + 1)) + ["T"]),
+                      (d, ["L", 2, 1, 3, 5, 6, 4] + list(range(7, d.count + 1)) + ["T"])])
+    case.end()
+    return case
+
+
+# Long and random DMA stalls with short lines
+
+def case_stalls(seed):
+    rng = random.Random(seed)
+    case = Case("stalls", seed, rng)
+    setups = [
+        (7, MONO8, 40, 1000),
+        (15, MONO10P, 17, 733),
+        (23, MONO8, 16, 256),
+        (29, MONO12P, 24, 499),
+    ]
+    for stream, fmt, width, payload in setups:
+        case.configure(stream, fmt, width, payload, port_of(stream))
+
+    # random stalls on sparse traffic
+    case.tready(READY_RANDOM, 70, 10)
+    plans = []
+    for stream, fmt, width, payload in setups:
+        block = case.block(port_of(stream), fmt, width, height_for(width, 3000), payload)
+        plans.append((block, None))
+    interleave(case, plans, idle=lambda: rng.randrange(100, 160))
+    case.wait()
+
+    # long stalls while a backlog that fits in the FIFO builds up, then drained at full rate
+    for stream, fmt, width, payload in setups[:3]:
+        block = case.block(port_of(stream), fmt, width, height_for(width, 8 * 512 // pixel_bits(fmt)), 256)
+        case.send(stream_frame(stream, fmt, width, 256))
+        case.idle(16)
+        case.tready(READY_LOW)
+        send_block(case, block)
+        case.idle(300)
+        case.tready(READY_HIGH)
+        case.wait()
+
+    # random stalls at full rate on one stream of short lines
+    case.tready(READY_RANDOM, 80, 6)
+    stream, fmt, width, payload = setups[0]
+    case.send(stream_frame(stream, fmt, width, payload))
+    case.idle(16)
+    block = case.block(port_of(stream), fmt, width, height_for(width, 4000), payload)
+    send_block(case, block, idle=rng.randrange(20, 30))
+    case.tready(READY_HIGH)
+    case.end()
+    return case
+
+
+# Two streams interleaved, packets ending inside a word
+
+def case_interleave(seed):
+    rng = random.Random(seed)
+    case = Case("interleave", seed, rng)
+    pairs = [
+        ((3, MONO8, 1000, 8964, 27000), (7, MONO8, 1000, 8964, 27000)),
+        ((3, MONO10P, 1000, 1464, 12000), (7, MONO10P, 1000, 1464, 12000)),
+        ((3, MONO8, 1000, 8964, 18000), (7, MONO10P, 1000, 1464, 9000)),
+    ]
+    for first, second in pairs:
+        plans = []
+        for stream, fmt, width, payload, pixels in (first, second):
+            case.configure(stream, fmt, width, payload, port_of(stream))
+            block = case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+            plans.append((block, None))
+        interleave(case, plans)
+        case.wait()
+    case.end()
+    return case
+
+
+# Configuration frames during FIFO overflow, map changes and dropped frames
+
+def case_config(seed):
+    rng = random.Random(seed)
+    case = Case("config", seed, rng)
+    a, b, c, d, e = 1, 2, 4, 5, 6
+    port_b_new = 0xD001
+    port_c = 0xD002
+    port_x = 0xD003
+    case.configure(a, MONO8, 512, 1464, port_of(a))
+    case.configure(b, MONO10P, 100, 500, port_of(b))
+    case.configure(d, MONO8, 64, 256, port_of(d))
+    case.send(stream_frame(e, MONO12P, 128, 1000))
+    case.idle(16)
+
+    # frames that must be dropped or ignored, between good packets
+    block = case.block(port_of(a), MONO8, 512, 8, 1464)
+    send_step(case, block, "L")
+    send_step(case, block, 1)
+    junk = bytes(rng.randrange(256) for _ in range(1464))
+    faults = [
+        dict(ethertype=0x86DD), dict(corrupt_checksum=True), dict(flags=0x1),
+        dict(fragment=5), dict(protocol=6), dict(version=6),
+    ]
+    for fault in faults:
+        case.idle(2)
+        result = case.send(block.payload(2, data=junk, **fault), block=block)
+        if result != "drop":
+            raise ModelError("fault %s not dropped" % fault)
+    case.idle(2)
+    if case.send(block.payload(2, data=junk, kind=4), block=block) != "drop":
+        raise ModelError("format 4 not dropped")
+    send_step(case, block, 2, idle=2, expect="in order")
+    send_step(case, block, 3, expect="in order")
+    junk_block = case.block(0xBEEF, MONO8, 512, 8, 1464)
+    case.send(junk_block.payload(1))
+    case.idle(4)
+
+    # configuration frames that must be ignored
+    case.send(stream_frame(a, MONO12P, 64, 100), bad=True)
+    case.idle(16)
+    case.send(map_frame(a, port_of(a), 0), bad=True)
+    case.idle(16)
+    case.send(config_frame(0x03, a, MONO10P, 64, 100))
+    case.idle(16)
+    case.send(config_frame(0x82, a, MONO10P, 64, 100))
+    case.idle(16)
+    send_block(case, block, list(range(4, block.count + 1)) + ["T"])
+
+    # a second entry on one port: the lower index wins, then the higher when it is disabled
+    case.send(map_frame(e, port_of(a), 1))
+    case.idle(16)
+    block = case.block(port_of(a), MONO8, 512, 4, 1464)
+    send_block(case, block)
+    case.send(map_frame(a | 0xE0, port_of(a), 0x02, vlan=0x0042))
+    case.idle(16)
+    block = case.block(port_of(a), MONO12P, 128, 20, 1000)
+    send_block(case, block)
+    case.send(map_frame(a, port_of(a), 0x03))
+    case.idle(16)
+
+    # a mapped stream without settings drops its packets
+    case.send(map_frame(9, 0xD009, 1))
+    case.idle(16)
+    block = case.block(0xD009, MONO8, 64, 4, 256)
+    send_block(case, block)
+    case.send(stream_frame(b | 0x40, 0xF9, 100, 500))
+    case.idle(16)
+    block = case.block(port_of(b), MONO10P, 100, 10, 500)
+    send_block(case, block)
+    case.wait()
+
+    # overflow with the DMA stalled, with four queued commands and a fifth that is dropped
+    case.begin_loose(check_resends=True)
+    case.tready(READY_LOW)
+    block = case.block(port_of(a), MONO8, 512, 34, 1464)
+    send_block(case, block, ["L", 1, 2, 3, 4])
+    case.send(stream_frame(b, MONO12P, 200, 700))
+    case.send(map_frame(b, port_b_new, 1))
+    case.send(stream_frame(c, MONO10PACKED, 90, 1001))
+    case.send(map_frame(c, port_c, 1))
+    case.send(map_frame(d, port_x, 1), apply=False)
+    send_block(case, block, [5, 6])
+    case.idle(4)
+    case.tready(READY_HIGH)
+    case.idle(150)
+    send_block(case, block, list(range(7, block.count + 1)) + ["T"])
+    case.idle(100)
+    case.send(stream_frame(a, MONO8, 512, 1464))
+    case.idle(16)
+    case.wait(quiet=600)
+
+    # the queued commands took effect, the dropped one did not
+    send_block(case, case.block(port_b_new, MONO12P, 200, 12, 700))
+    send_block(case, case.block(port_of(b), MONO12P, 200, 4, 700))
+    send_block(case, case.block(port_c, MONO10PACKED, 90, 20, 1001))
+    send_block(case, case.block(port_x, MONO8, 64, 8, 256))
+    send_block(case, case.block(port_of(d), MONO8, 64, 8, 256))
+    send_block(case, case.block(port_of(a), MONO8, 512, 6, 1464))
+    case.end()
+    return case
+
+
+# Resets in mid-traffic: rx alone, core alone, both
+
+def reset_case(name, seed, which):
+    rng = random.Random(seed)
+    case = Case(name, seed, rng)
+    setups = [
+        (0, MONO8, 256, 1000, 3000),
+        (9, MONO10P, 100, 733, 1500),
+        (20, MONO12PACKED, 64, 301, 1000),
+    ]
+
+    def configure_all():
+        for stream, fmt, width, payload, _ in setups:
+            case.configure(stream, fmt, width, payload, port_of(stream))
+
+    def blocks():
+        return [case.block(port_of(s), f, w, height_for(w, n), p) for s, f, w, p, n in setups]
+
+    configure_all()
+    interleave(case, [(block, None) for block in blocks()])
+    case.wait()
+
+    # reset inside a long payload frame, at the last beat of a frame, and inside a leader
+    for round_number in range(3):
+        case.begin_loose()
+        first, second, third = blocks()
+        if round_number < 2:
+            interleave(case, [(first, ["L", 1]), (second, ["L", 1]), (third, ["L", 1, 2])])
+        else:
+            interleave(case, [(first, ["L", 1, 2]), (second, ["L", 1])])
+        case.tready(READY_LOW)
+        if round_number == 0:
+            frame = first.payload(2)
+            beats = (len(frame) + 31) // 32
+            case.send(frame, block=first, reset_at=beats - 10, reset_which=which)
+        elif round_number == 1:
+            send_step(case, second, 2)
+            frame = second.payload(3)
+            case.send(frame, block=second, reset_at=(len(frame) + 31) // 32 - 1, reset_which=which)
+        else:
+            send_step(case, second, 2)
+            case.send(third.leader(), block=third, reset_at=1, reset_which=which)
+        case.send(map_frame(setups[0][0], port_of(setups[0][0]), 1), apply=False)
+        case.idle(40)
+        configure_all()
+        case.wait(quiet=600)
+        interleave(case, [(block, None) for block in blocks()], idle=lambda: rng.randrange(0, 3))
+        case.wait()
+    case.end()
+    return case
+
+
+def case_reset_rx(seed):
+    return reset_case("reset_rx", seed, RESET_RX)
+
+
+def case_reset_core(seed):
+    return reset_case("reset_core", seed, RESET_CORE)
+
+
+def case_reset_both(seed):
+    return reset_case("reset_both", seed, RESET_RX | RESET_CORE)
+
+
+# Line widths that are not a multiple of 16, in every format
+
+def case_widths(seed):
+    rng = random.Random(seed)
+    case = Case("widths", seed, rng)
+    widths = [17, 31, 33, 100, 1000, 1001, 4099]
+    stream = 10
+    for fmt in range(6):
+        for width in widths:
+            if width * 4 > 12000 and fmt not in (MONO8, MONO10P):
+                continue
+            payload = rng.choice((1464, 1465, 997, 4001))
+            case.send(stream_frame(stream, fmt, width, payload))
+            case.idle(16)
+            if fmt == 0 and width == widths[0]:
+                case.send(map_frame(stream, port_of(stream), 1))
+                case.idle(16)
+            height = max(2, min(6, 2400 // width))
+            block = case.block(port_of(stream), fmt, width, height, payload)
+            send_block(case, block)
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "peak": case_peak,
+    "formats": case_formats,
+    "gaps": case_gaps,
+    "stalls": case_stalls,
+    "interleave": case_interleave,
+    "config": case_config,
+    "reset_rx": case_reset_rx,
+    "reset_core": case_reset_core,
+    "reset_both": case_reset_both,
+    "widths": case_widths,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Regenerate the GVRX test cases.")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for index, name in enumerate(CASES):
+        if name not in args.cases:
+            continue
+        case = CASES[name](args.seed + index)
+        folder = case.write(args.out)
+        print("%-11s %6d records %7d pixels %4d slots %3d resends -> %s" % (
+            name, len(case.records), len(case.pixels), len(case.slots),
+            sum(1 for entry in case.engine.resends if entry[0] == 1), os.path.relpath(folder)))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
