@@ -1,0 +1,150 @@
+// Payload FIFO between rx_clk and core_clk
+
+module payload_fifo
+  import gvrx_pkg::*;
+(
+  // write side, rx_clk
+  input  logic       wr_clk,
+  input  logic       wr_rst,
+  input  logic       wr_peer_rst,
+  input  logic       wr_en,
+  input  entry_t     wr_entry,
+  output logic [5:0] wr_free,
+
+  // read side, core_clk
+  input  logic       rd_clk,
+  input  logic       rd_rst,
+  input  logic       rd_peer_rst,
+  input  logic       rd_en,
+  input  logic       rd_high,
+  output half_t      rd_data,
+  output logic [2:0] rd_avail
+);
+
+  localparam int MACROS = 6;
+  localparam int HALF_MACROS = 3;
+  localparam int WORD_W = 46;
+  localparam int POINTER_W = FIFO_ADDR_W + 1;
+
+  function automatic logic [POINTER_W-1:0] to_gray(input logic [POINTER_W-1:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [POINTER_W-1:0] to_binary(input logic [POINTER_W-1:0] gray);
+    logic [POINTER_W-1:0] binary;
+    binary[POINTER_W-1] = gray[POINTER_W-1];
+    for (int i = POINTER_W - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Pointers
+  logic                 wr_clear;
+  logic [POINTER_W-1:0] wr_binary;
+  logic [POINTER_W-1:0] wr_binary_next;
+  logic [POINTER_W-1:0] wr_gray;
+  logic [POINTER_W-1:0] rd_gray_seen;
+  logic [POINTER_W-1:0] rd_binary_seen;
+  logic [POINTER_W-1:0] wr_used_next;
+  logic                 rd_clear;
+  logic                 rd_pop;
+  logic [POINTER_W-1:0] rd_binary;
+  logic [POINTER_W-1:0] rd_binary_next;
+  logic [POINTER_W-1:0] rd_gray;
+  logic [POINTER_W-1:0] wr_gray_seen;
+  logic [POINTER_W-1:0] wr_binary_seen;
+  logic [POINTER_W-1:0] rd_used_next;
+
+  // Write side
+
+  assign wr_clear = wr_rst | wr_peer_rst;
+  assign wr_binary_next = wr_binary + POINTER_W'(wr_en);
+
+  gvrx_sync #(
+    .WIDTH (POINTER_W)
+  ) u_rd_gray_sync (
+    .clk      (wr_clk),
+    .data_in  (rd_gray),
+    .data_out (rd_gray_seen)
+  );
+
+  assign rd_binary_seen = to_binary(rd_gray_seen);
+  assign wr_used_next = wr_binary_next - rd_binary_seen;
+
+  // Advance the write pointer and count the free entries after this write
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+      wr_free <= '0;
+    end else begin
+      wr_binary <= wr_binary_next;
+      wr_gray <= to_gray(wr_binary_next);
+      wr_free <= 6'(FIFO_DEPTH) - 6'(wr_used_next);
+    end
+  end
+
+  // Read side
+
+  assign rd_clear = rd_rst | rd_peer_rst;
+  assign rd_pop = rd_en & rd_high;
+  assign rd_binary_next = rd_binary + POINTER_W'(rd_pop);
+
+  gvrx_sync #(
+    .WIDTH (POINTER_W)
+  ) u_wr_gray_sync (
+    .clk      (rd_clk),
+    .data_in  (wr_gray),
+    .data_out (wr_gray_seen)
+  );
+
+  assign wr_binary_seen = to_binary(wr_gray_seen);
+  assign rd_used_next = wr_binary_seen - rd_binary_next;
+
+  // Pop after the high half and count the entries left, saturating at seven
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+      rd_avail <= '0;
+    end else begin
+      rd_binary <= rd_binary_next;
+      rd_gray <= to_gray(rd_binary_next);
+      rd_avail <= (rd_used_next > POINTER_W'(7)) ? 3'd7 : rd_used_next[2:0];
+    end
+  end
+
+  // Memory
+
+  logic [MACROS*WORD_W-1:0] read_word;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    gvrx_fifo_ram u_ram (
+      .wr_clk  (wr_clk),
+      .wr_en   (wr_en),
+      .wr_addr (wr_binary[FIFO_ADDR_W-1:0]),
+      .wr_data (wr_entry[m*WORD_W +: WORD_W]),
+      .rd_clk  (rd_clk),
+      .rd_en   (rd_en),
+      .rd_addr (rd_binary[FIFO_ADDR_W-1:0]),
+      .rd_data (read_word[m*WORD_W +: WORD_W])
+    );
+  end
+
+  // Register both halves as they leave the macros, then pick one
+  half_t low_half;
+  half_t high_half;
+  logic  high_issued;
+  logic  high_selected;
+
+  always_ff @(posedge rd_clk) begin
+    low_half <= read_word[0 +: HALF_MACROS*WORD_W];
+    high_half <= read_word[HALF_MACROS*WORD_W +: HALF_MACROS*WORD_W];
+    high_issued <= rd_high;
+    high_selected <= high_issued;
+  end
+
+  assign rd_data = high_selected ? high_half : low_half;
+
+endmodule
