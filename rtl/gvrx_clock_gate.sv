@@ -1,0 +1,18 @@
+// Integrated clock gate
+
+module gvrx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // The kit cell latches enable or test_enable while clk is low
+  ICGx1_ASAP7_75t_SL u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
