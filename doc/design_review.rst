@@ -1,0 +1,142 @@
+====================
+GVRX design review
+====================
+
+Before design work started, the specification was reviewed by readers who had only it and the requirements, and
+who worked concrete cases through it. The second group of findings (SR) came from a later reading of the line-buffer
+and resend design. Each row gives the failing case, its severity, the fix in the design and the run that covers it.
+Bench runs are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Mono12p with 1,460-byte payloads (4 bits left per packet). Packet 3 is lost and the bypass places packet 4 one
+       packet early, and every later packet with it. If packet 2 comes back late, the pixels that straddle its ends
+       lose the bits held by packets 1 and 3.
+     - serious
+     - A packet with an unexpected ID is placed by its ID. A cut packet writes nothing back. The hole record keeps the
+       tail bits before the hole and the head bits after it.
+     - ``gaps``, tracker model
+   * - DR-2
+     - Mono8 at 16 pixels a cycle with ``tready`` low for 12 to 16 cycles, a backlog, or 40-pixel lines. The compactor
+       overwrites a burst that has not been read, and the tracker never hears of it.
+     - serious
+     - Every wait is before the FIFO read. Reads need line-buffer credits for every word in flight, and nothing after
+       the read stalls. The FIFO covers about 80 cycles of ``tready`` low.
+     - ``stalls``, ``widths``
+   * - DR-3
+     - A configuration frame arrives with the FIFO full. The map changes but the core-side format command is dropped,
+       so the stream is unpacked in its old format.
+     - serious
+     - Commands queue in ``rx_config`` and enter the FIFO ahead of later packets, which are dropped while a command
+       waits. The map is written in order with them.
+     - ``config``
+   * - DR-4
+     - ``rx_rst_n`` falls while a DMA beat waits for ``tready``. Dropping ``tvalid`` before the handshake breaks
+       AXI4-Stream, though the logic behind the port is not in reset.
+     - serious
+     - DMA and resend valid follow ``core_rst_n`` alone. An ``rx_clk`` reset empties the FIFO and ends the packet in
+       flight as cut.
+     - ``reset_rx``, with a check that a valid beat stays stable until taken
+   * - DR-5
+     - A resent packet waits 16 cycles for the divider in a skid buffer after the FIFO read, which makes 25 cycles
+       from read to line-buffer write.
+     - serious
+     - The read holds after the descriptor until the packet is placed, and the payload waits in the FIFO. No skid
+       buffer.
+     - Latency check on every beat in the bench, latency script
+   * - DR-6
+     - Gate simulation starts the context macro from all ones, so stream 0 reads as an open hole and requests packets
+       that were never lost.
+     - serious
+     - A 32-bit valid vector in reset registers. A stream's first descriptor after reset starts from defaults.
+     - Gate simulation from ones and random states, four-state reset simulation
+   * - DR-7
+     - Mono8 streams 3 and 7 interleaved with 8,964-byte payloads, or Mono10p with 1,464 bytes. Each packet ends
+       inside a word and the next write of that word erases its pixels, because the macro has no write mask.
+     - serious
+     - At a stream change the partial word is parked in its slot and read back at the stream's next descriptor.
+       Back to back it stays in the accumulator.
+     - ``interleave``, pipeline model
+   * - DR-8
+     - The lane rule picks 17 lanes at 47,000 cells, and lane 17 never gets a pixel. At 52,000 it picks 12, and a
+       Mono8 half leaves 32 bits that the residue cannot hold.
+     - serious
+     - 16 lanes are built. Fewer need a reviewed gearbox first, and a smaller count only corrects the planned size.
+     - First synthesis, cell count per unit in its run record
+   * - DR-9
+     - An outline sized from synthesized cells reaches 59 to 63% once scan and repair are added, with the east half
+       near 80%.
+     - serious
+     - The core is sized from the expected routed area (about 203 x 127 um), with the FIFO at a fifth of the width.
+       The outline is fixed from the first routed area.
+     - Floorplan check in CI, first routed run
+   * - DR-10
+     - In RVT the ``core_clk`` path sums to 390 to 410 ps against 350.
+     - serious
+     - SLVT clock path, split as 60 ps controller, 60 trunk and 200 tree, with clock gates at leaf level.
+     - Insertion and skew script per domain and mode
+   * - DR-11
+     - 1,112 SRAM inputs need about 13 ps more hold at FF, and macros clocked apart from their registers spread by
+       165 ps, which costs up to 5,500 hold buffers.
+     - serious
+     - Macro clock pins on the register tree, input registers at the pins, HB delay cells allowed.
+     - Clock tree run record (hold buffers, macro clock arrival)
+   * - DR-12
+     - Mono8, width 1,000, 1,464-byte packets. One half completes the word with pixels 3,976 to 3,991 and the
+       line-end word 3,992 to 3,999, both in one bank.
+     - serious
+     - The line-end word waits in a holding register and is written beside the next line's first word.
+     - ``widths``
+   * - DR-13
+     - The peak run at 1.6 ns overflows the FIFO after about 8 frames, so the cut packets depend on the
+       synchronizers and nothing can be checked. The figure is at most 15.57, not 16.
+     - serious
+     - Bursts of about six frames below FIFO full, then a gap. The figure counts the cycles with data in the FIFO and
+       is expected at P / (2 + 2 ceil(P/32)).
+     - ``peak`` and its ``FIGURE pixels_per_cycle``
+   * - SR-1
+     - Mono8, 132-pixel lines and a 272-byte packet need 19 words and a partial one, more than two bursts, before
+       another stream follows.
+     - serious
+     - The line buffer is a 16-slot ring per stream with word credits. A later burst reuses slots only after they
+       are drained, and the parked partial word keeps its slot, so no burst is overwritten.
+     - ``interleave``, ``widths``
+   * - SR-2
+     - A partial burst is stranded when the position jumps (gap, resend, cut packet).
+     - serious
+     - The burst is closed at every jump and drained with its own line, offset, keep and a word count under 8.
+     - ``gaps``
+   * - SR-3
+     - The MAC marks a frame bad and its pixels would be taken as good.
+     - serious
+     - The last entry is marked bad, the packet counts as missing and is requested again.
+     - ``gaps``
+   * - SR-4
+     - Mono10p with packets 3 and 4 lost. The pixel between the two resent packets has no rule.
+     - serious
+     - The hole advances after each resent packet (first ID plus one, tail bits from its end residue), and only the
+       last one uses the head bits. Out-of-order resends are dropped and requested again from the hole's first ID.
+     - ``gaps``, tracker model
+   * - SR-5
+     - ``scan_en`` changes while ``scan_clk`` is high, and the scan leg of a controller glitches.
+     - serious
+     - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each change. A timing check of
+       ``scan_en`` to every SE pin without case analysis is open until the flow has one.
+     - Controller simulation, integration notes
+   * - SR-6
+     - The credit loop may not sustain one word a cycle at Mono8.
+     - moderate
+     - Recomputed: about 9 slots in the loop and 6 reserved for reads in flight, 15 of 16, so the expected rate is
+       the descriptor limit, 15.57 pixels a cycle, against the goal of 15.2.
+     - ``peak``
+
+The models added findings of their own, each with a rule and a test. They are listed in *GVRX specification*,
+Verification.

@@ -1,0 +1,395 @@
+================
+GVRX interface
+================
+
+This document gives everything that can be seen at the ports of ``gvrx``: the ports, the frames it accepts, its
+registers, the DMA beats and resend requests it produces, and the outcome wherever two requests meet on one address or
+resource. A testbench can be written from it alone. How the engine works inside is described in *GVRX specification*.
+
+Ports
+=====
+
+Every valid/ready output holds its valid and its data stable until the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - 1.125 GHz core clock, pin at the southwest corner.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Active-low reset of the core side, at least 40 ns.
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - 402.83 MHz receive clock from the MAC, west edge.
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - Active-low reset of the receive side, at least 40 ns.
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - 100 MHz shift clock, south edge.
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional use, 1 in test.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - 1 in shift, 0 in capture.
+   * - ``scan_in``
+     - in
+     - 32
+     - ``scan_clk``
+     - Chain inputs, used after scan insertion.
+   * - ``scan_out``
+     - out
+     - 32
+     - ``scan_clk``
+     - Chain outputs, 0 in the RTL.
+   * - ``rx_axis_tdata``
+     - in
+     - 256
+     - ``rx_clk``
+     - Frame bytes, byte 0 of a beat in [7:0].
+   * - ``rx_axis_tkeep``
+     - in
+     - 32
+     - ``rx_clk``
+     - Valid bytes, contiguous from bit 0, all ones except on the last beat.
+   * - ``rx_axis_tvalid``
+     - in
+     - 1
+     - ``rx_clk``
+     - A beat is taken in every cycle with ``tvalid`` high. There is no ``tready``.
+   * - ``rx_axis_tlast``
+     - in
+     - 1
+     - ``rx_clk``
+     - Last beat of a frame.
+   * - ``rx_axis_tuser``
+     - in
+     - 1
+     - ``rx_clk``
+     - Frame error (bad FCS or similar), valid with ``tlast``.
+   * - ``dma_axis_tdata``
+     - out
+     - 256
+     - ``core_clk``
+     - 16 pixel slots, slot i in [16i+15:16i], value in the low bits, upper bits zero.
+   * - ``dma_axis_tkeep``
+     - out
+     - 32
+     - ``core_clk``
+     - Two bits per pixel slot. The valid slots of a beat are contiguous.
+   * - ``dma_axis_tuser``
+     - out
+     - 40
+     - ``core_clk``
+     - Stream, line, offset and flags, see DMA beats.
+   * - ``dma_axis_tvalid``
+     - out
+     - 1
+     - ``core_clk``
+     - Beat valid.
+   * - ``dma_axis_tlast``
+     - out
+     - 1
+     - ``core_clk``
+     - Last beat of a burst.
+   * - ``dma_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - The DMA engine takes the beat.
+   * - ``resend_data``
+     - out
+     - 128
+     - ``core_clk``
+     - Resend request, see Resend requests.
+   * - ``resend_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - Request valid.
+   * - ``resend_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The request is taken.
+
+Receive frames
+==============
+
+Frames arrive as beats of 32 bytes and are never stalled. A frame is accepted only if every check below passes, and is
+otherwise dropped whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Rule
+   * - Ethernet
+     - Destination and source MAC ignored. One 802.1Q tag (TPID 0x8100) may follow, and its 4 bytes are skipped.
+       EtherType 0x88B5 is a configuration frame. EtherType 0x0800 is IPv4. Anything else is dropped.
+   * - IPv4
+     - Version 4, IHL of 5 or more (options skipped), correct header checksum, protocol 17, no fragmentation (MF 0 and
+       fragment offset 0).
+   * - UDP
+     - The destination port must hit the stream map. The UDP checksum is ignored. The GVSP length is the UDP length
+       less 8.
+   * - GVSP
+     - Packet format 1 is a leader, 2 a trailer and 3 a payload (generic data). Other formats are dropped. The payload
+       of a payload packet is the GVSP length less the header. Leader and trailer payloads are not forwarded.
+
+.. list-table:: GVSP headers (big-endian)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bytes
+     - Standard header (8 bytes, EI = 0)
+     - Extended header (20 bytes, EI = 1)
+   * - 0-1
+     - status
+     - status
+   * - 2-3
+     - block ID (16 bits)
+     - flags
+   * - 4
+     - bit 7 EI, bits 3:0 packet format
+     - bit 7 EI, bits 3:0 packet format
+   * - 5-7
+     - packet ID (24 bits)
+     - reserved
+   * - 8-15
+     -
+     - block ID (64 bits, the low 16 are kept)
+   * - 16-19
+     -
+     - packet ID (32 bits, the low 24 are kept)
+
+A frame with ``rx_axis_tuser`` high on its last beat is bad. A bad payload packet counts as missing and is requested
+again when the next packet of its stream shows the gap. A bad leader, trailer or configuration frame is dropped. A
+payload packet must carry at least 2 bytes.
+
+After the trailer, the packet ID of the trailer is taken as one past the last payload packet of the block.
+
+Configuration frames
+====================
+
+A configuration frame has EtherType 0x88B5. Its payload follows the Ethernet header (and the VLAN tag, if present) and
+is big-endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Byte
+     - ``OP_MAP`` (0x01)
+     - ``OP_STREAM`` (0x02)
+   * - 0
+     - 0x01
+     - 0x02
+   * - 1
+     - stream index (bits 4:0)
+     - stream index (bits 4:0)
+   * - 2
+     - bit 0 enable
+     - pixel format code (bits 2:0)
+   * - 3
+     - 0
+     - 0
+   * - 4-5
+     - UDP destination port
+     - line width in pixels (16 to 65,535)
+   * - 6-7
+     - 0
+     - payload bytes per packet (2 to 9,000), the size of every payload packet but the last of a block
+
+Other opcodes are ignored. When a configuration frame ends without error, its command enters a four-entry queue in
+frame order. A frame that finds the queue full is dropped, and you must wait for the queue to drain before sending
+more than four configuration frames back to back. At the head of the queue, ``OP_MAP`` writes its map entry in one
+cycle. ``OP_STREAM`` waits until the FIFO has two free entries and then enters it as a command. While the queue holds a
+command, later packets are dropped, so no packet overtakes a configuration change.
+
+Registers
+=========
+
+The registers are written only by configuration frames and cannot be read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 12 38
+
+   * - Register
+     - Fields
+     - Reset
+     - Effect
+   * - Stream map entry 0 to 31
+     - enable (1), UDP port (16)
+     - disabled (``rx_rst_n``)
+     - A frame whose UDP destination port equals the port of an enabled entry goes to that entry's stream. Written by
+       ``OP_MAP`` in ``rx_clk``.
+   * - Stream settings 0 to 31
+     - format (3), width (16), payload bytes (14), valid (1)
+     - not valid (``core_rst_n``)
+     - Written by ``OP_STREAM`` when its command leaves the FIFO. Also resets the stream's state: no open frame, no
+       hole, next packet ID 1, line 0, offset 0, no residue. Packets of a stream that is not valid are dropped.
+
+Pixel format codes are 0 Mono8, 1 Mono10p, 2 Mono12p, 3 Mono10Packed and 4 Mono12Packed. Codes 5 to 7 behave as Mono8.
+Bayer formats use the code of the Mono format of the same depth.
+
+DMA beats
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - ``tdata[16i+15:16i]``
+     - Pixel slot i (0 to 15), at line offset ``offset`` + i.
+   * - ``tkeep[2i+1:2i]``
+     - Both bits set for a valid slot. Valid slots form one contiguous range.
+   * - ``tuser[4:0]``
+     - Stream index.
+   * - ``tuser[20:5]``
+     - Line.
+   * - ``tuser[36:21]``
+     - Offset of slot 0 within the line, a multiple of 16.
+   * - ``tuser[37]``
+     - Frame start: the beat holds line 0, offset 0.
+   * - ``tuser[38]``
+     - Line end: the beat holds the last pixel of its line.
+   * - ``tuser[39]``
+     - Frame end.
+   * - ``tlast``
+     - Last beat of a burst.
+
+A burst is up to 8 beats of one stream in pixel order. A burst ends early at a jump in position (a gap, a resent or
+cut packet) or at the frame end, so its first and last beats may hold fewer than 16 pixels. The frame-end beat is a
+burst of one beat with ``tkeep`` 0, ``tlast`` 1, frame end set, the last line written and offset 0. It follows every
+beat of the frame delivered so far.
+
+Within one stream, beats leave in pixel order, except that beats of placed and resent packets leave in arrival order.
+Between streams the order is free. Every pixel of an accepted packet (neither dropped nor cut) is delivered exactly
+once, with these exceptions:
+
+* the pixels of a cut packet are delivered again, with the same values, when its resent copy arrives,
+* the pixels of a second gap, and its two straddling pixels, are not delivered (see Collisions),
+* the pixels of a hole still open when the next leader arrives are not delivered.
+
+Resend requests
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of ``resend_data``
+     - Field
+   * - [23:0]
+     - First packet ID.
+   * - [47:24]
+     - Last packet ID.
+   * - [52:48]
+     - Stream index.
+   * - [63:53]
+     - 0
+   * - [79:64]
+     - Block ID (low 16 bits).
+   * - [127:80]
+     - 0
+
+A request is made once per gap, when the packet after the gap has ended cleanly, and in the order the gaps are found.
+A packet that is cut or bad therefore makes no request. An out-of-order resent packet requests the range from the
+hole's first ID to its own. A trailer whose ID is above the expected ID requests the missing tail of the block.
+Requests wait in a four-entry queue until taken. A descriptor that may add a request waits while the queue is full,
+which holds the FIFO.
+
+Collisions
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Line-buffer write and DMA read on one bank
+     - The write goes first and the read waits one cycle. The credits hold the FIFO until the reads have caught up.
+       Every pixel is delivered, and only the rate drops.
+   * - Two words of one line end in one half
+     - Both fall in one bank. The line-end word waits one cycle in a holding register and is written beside the next
+       line's first word in the other bank.
+   * - Partial-word read-back and a write on one bank
+     - The write goes first and the read-back waits one cycle. The stream's first use of the word comes at least 3
+       cycles after the read-back command, so one cycle of waiting is absorbed.
+   * - Partial-word read-back and a DMA read on one bank
+     - The read-back goes first and the DMA read waits. The DMA side never reads a parked word, because it drains a
+       word only after its final write.
+   * - Parking a stream's word and reading it back in one cycle
+     - The write goes first and the read-back, one cycle later, returns the parked word.
+   * - Context entry looked up and written in one cycle
+     - The lookup takes the port and the write-back waits one cycle in its buffer. If it belongs to the looked-up
+       stream, the lookup result is replaced by it. A descriptor of the active stream never looks up the table, so the
+       entry seen is always the latest.
+   * - Configuration command and payload
+     - The command enters the FIFO ahead of every later packet, and packets that arrive while it waits are dropped.
+       The stream map and the stream settings change in packet order. A packet already in the FIFO is unpacked with
+       the old settings.
+   * - Configuration frames with the queue full
+     - The frame is dropped.
+   * - Resent packet for a stream with an open hole
+     - With the hole's first ID, it is placed and the hole advances or closes. With a later ID inside the hole, it is
+       dropped and the range from the hole's first ID to its own is requested. With any other ID below the expected
+       one, it is a duplicate and dropped. After the trailer, resent packets are still placed while the hole is open.
+   * - Second gap while a hole is open
+     - The second gap is requested, but the hole record keeps the first hole. When the second gap's packets are
+       resent, they are dropped as duplicates, so their pixels and the two straddling pixels at the ends of the
+       second gap are lost.
+   * - Leader with a hole open
+     - The hole is abandoned and no further resend is requested for it.
+   * - Two map entries with one port
+     - The enabled entry with the lowest index wins. The other entry receives nothing while both are enabled.
+   * - Payload packet while the FIFO is full
+     - The packet is cut. Its last written entry is marked bad, its delivered pixels stay delivered, and it is
+       requested again when the next packet of its stream arrives.
+   * - Descriptor while the FIFO has no free entry
+     - The whole packet is dropped.
+   * - Resend request while the queue is full
+     - The descriptor waits, and the FIFO holds.
+
+Resets at the ports
+===================
+
+While ``rx_rst_n`` is low, and until its synchronizer releases two ``rx_clk`` edges after it rises, every MAC beat is
+dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty, the stream map and
+the configuration queue are cleared, and the packet in flight on the core side ends as cut. The DMA and resend ports
+carry on, and a beat already offered stays valid until it is taken.
+
+While ``core_rst_n`` is low, and until two ``core_clk`` edges after it rises, ``dma_axis_tvalid`` and ``resend_valid``
+are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. The FIFO is empty, so the receive side drops the
+packet in flight. Every stream must be configured again with ``OP_STREAM``. The stream map is kept.
+
+Each reset must be held low for at least 40 ns with both clocks running.

@@ -1,0 +1,647 @@
+=====================
+GVRX specification
+=====================
+
+GVRX is the GigE Vision receive and pixel-unpack engine of a frame-grabber NIC. The NIC carries two of them, one per
+100GbE port. Each engine takes the MAC's 256-bit receive beats, strips the Ethernet, IPv4, UDP and GVSP headers,
+expands packed pixels to 16 bits and hands them, line by line, to the DMA engine. Lost packets are requested again on a
+resend port and placed by their packet ID when they arrive. The block is built in ASAP7 at 1.125 GHz as one flat level
+named ``gvrx`` with about 48,000 cells and 14 SRAM macros.
+
+The ports, wire formats and registers are given in *GVRX interface*. This document describes how the engine works and
+derives its main sizes.
+
+Data path
+=========
+
+A frame enters on ``rx_clk`` and is parsed, mapped to a stream and written into the payload FIFO. Everything after the
+FIFO runs on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``rx_parse``
+     - rx
+     - Parses Ethernet (one optional VLAN tag), IPv4 (options skipped by IHL, header checksum checked), UDP and GVSP
+       (standard and extended-ID headers). Classifies each frame as leader, payload, trailer, configuration or other,
+       and drops the other kind.
+   * - ``rx_stream_map``
+     - rx
+     - Maps the UDP destination port to one of 32 stream indexes.
+   * - ``rx_config``
+     - rx
+     - Queues configuration commands, writes the stream map and passes stream settings into the FIFO.
+   * - ``rx_align``
+     - rx
+     - Shifts the payload so that its first byte starts a FIFO entry.
+   * - ``payload_fifo``
+     - both
+     - Six ``fakeregfile_32x46`` as one 32 x 276 FIFO with Gray pointers and two-flop synchronizers.
+   * - ``core_fetch``
+     - core
+     - Reads one half entry a cycle, plans every beat (residue, pixel count, line position, line-buffer slot) and
+       holds the read while a beat cannot yet be planned. Contains ``stream_context`` and ``packet_tracker``.
+   * - ``stream_context``
+     - core
+     - Four ``fakeram_32x46`` as one 32 x 184 table of per-stream state.
+   * - ``packet_tracker``
+     - core
+     - Checks packet IDs, keeps one open hole per stream, places packets by ID and queues resend requests.
+   * - ``unpack``
+     - core
+     - 139-bit align shifter (128 new bits and up to 11 residue bits), 16 pixel lanes, expansion to 16 bits.
+   * - ``compact``
+     - core
+     - Rotates the pixels into 256-bit line-buffer words and accumulates partial words.
+   * - ``line_buffer``
+     - core
+     - Four ``fakeram_256x128`` as two banks of 256 bits, 16 word slots per stream.
+   * - ``dma_out``
+     - core
+     - Drains complete bursts, line ends and frame ends as 256-bit AXI4-Stream beats and returns slot credits.
+
+Every wait in the core domain happens before the FIFO read, and nothing after the read stalls. ``core_fetch`` reads a
+payload half only while the stream has line-buffer slots for every word that the read and the reads still in flight
+can produce. DMA back-pressure, short lines and bank conflicts therefore hold the FIFO, which fills and then truncates
+packets. A packet placed by its ID holds the read after its descriptor until the tracker's divider has placed it, and
+its payload waits in the FIFO.
+
+The FIFO
+========
+
+The FIFO holds 32 entries of 276 bits. An entry is two half entries of 138 bits, each with 128 data bits and a 10-bit
+sideband. The write side writes one entry per ``rx_clk`` cycle (256 bits at 402.83 MHz, 103.1 Gb/s). The read side
+reads one half per ``core_clk`` cycle, low half first, and pops the entry after its high half (128 bits at 1.125 GHz,
+144 Gb/s).
+
+.. list-table:: Half-entry sideband (``side_t``)
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``kind``
+     - 2
+     - 0 payload, 1 descriptor, 2 command.
+   * - ``sop``
+     - 1
+     - Set on a descriptor and on the low half of a packet's first payload entry.
+   * - ``eop``
+     - 1
+     - Set on a leader or trailer descriptor, on the last half that holds payload, and on the high half of the last
+       entry.
+   * - ``bad``
+     - 1
+     - Set with ``eop`` when the packet was cut by a full FIFO or marked bad by the MAC.
+   * - ``count``
+     - 5
+     - Valid payload bytes in this half (0 to 16).
+
+A packet enters as one descriptor entry (stream, block ID, packet ID, packet type, payload bytes) and, for payload
+packets, its payload entries. Every payload entry but the last carries 32 bytes. A stream-settings command is one
+command entry.
+
+The FIFO never pushes back on the MAC. One entry is always kept in reserve. When a payload entry cannot be written
+without the reserve, a marker entry (payload kind, count 0 in both halves, ``eop`` and ``bad`` set) is written into the
+reserve and the rest of the packet is dropped. A descriptor that finds the FIFO without room drops its whole packet. A
+command waits in ``rx_config`` and enters as soon as two entries are free. While a command waits, descriptors of later
+packets are not written, so no packet overtakes a configuration change.
+
+A frame that the MAC marks bad (``rx_axis_tuser`` with ``tlast``) gets ``bad`` on its last entry, exactly like a cut
+packet. The tracker treats it as missing and requests it again when the next packet of the stream shows the gap.
+
+Pixel formats
+=============
+
+The payload of a block is one bit stream, least significant bit first within each byte and byte 0 first. Pixels are
+consecutive fields of p bits. Bayer and Mono formats of one depth unpack alike. Every output pixel is 16 bits with its
+value in the low bits and the upper bits zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 6 42 20
+
+   * - Code
+     - Format
+     - p
+     - Pixel from its field f
+     - Pixels per half
+   * - 0
+     - Mono8, Bayer 8-bit
+     - 8
+     - f[7:0]
+     - 16
+   * - 1
+     - Mono10p, Bayer 10p
+     - 10
+     - f[9:0]
+     - 12.8
+   * - 2
+     - Mono12p, Bayer 12p
+     - 12
+     - f[11:0]
+     - 10.67
+   * - 3
+     - Mono10Packed (legacy)
+     - 12
+     - even pixel {f[7:0], f[9:8]}, odd pixel {f[11:4], f[1:0]}
+     - 10.67
+   * - 4
+     - Mono12Packed (legacy)
+     - 12
+     - even pixel {f[7:0], f[11:8]}, odd pixel f[11:0]
+     - 10.67
+   * - 5 to 7
+     - treated as Mono8
+     - 8
+     - f[7:0]
+     - 16
+
+Even and odd count from the first pixel of the block, so a legacy packet placed by its ID takes its parity from its
+start position. The unpacker has 16 lanes, so the pixel rate is capped by the 128-bit half: 18 Gpixel/s in the 8-bit
+formats, 14.4 in 10p and 12.0 in the 12-bit formats.
+
+A frame is height x width pixels in raster order. The line of pixel i is i / width and its offset is i mod width. The
+engine does not know the height, and the trailer ends the frame.
+
+The residue loop
+================
+
+The residue is the tail of the current window that does not yet make a whole pixel, at most 11 bits. It is carried
+from cycle to cycle and from packet to packet of one stream. Packet k of a block starts at bit
+(k - 1) x 8 x payload_bytes of the block's bit stream, so a pixel can be split between two packets (a straddling
+pixel).
+
+For a half of n valid bits, the next residue length is (r + n) mod p, where r is the current length. ``core_fetch``
+computes n mod p one stage ahead, so the loop is a 4-bit add, a compare and a subtract, followed by an 11-bit select
+from the new half. Back-to-back packets of one stream must not stall, so this loop closes in one cycle and is not
+pipelined.
+
+At a packet start, r and the residue bits come from one of three places:
+
+* the unpacker's own register (the bypass), when the previous packet in FIFO order belongs to the same stream, was an
+  in-order or placed packet, ended cleanly, and this packet has the expected ID,
+* the stream context (``load``), on a stream change, after a resent, cut or dropped packet,
+* the tracker, for a resent packet (the hole's tail bits) or a packet placed after a gap (no residue, the packet
+  starts at its first whole pixel).
+
+A pixel must not span three packets, so a payload packet carries at least 2 bytes.
+
+Gaps, holes and resends
+=======================
+
+Each stream keeps its block ID, the next expected packet ID, its position (line, offset, residue) and one hole record:
+the first and last missing packet IDs, the tail bits (the residue at the end of packet first - 1) and the head bits
+(the first (p - r) mod p bits of packet last + 1, where r is the residue length at its start).
+
+The tracker classifies every descriptor by the stream's state. All updates of the stream state are committed when the
+packet ends cleanly, together with the context write-back. A cut or bad packet commits nothing: the expected ID, the
+position and the hole record stay as they were, and the pixels it delivered before the cut stay delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Descriptor
+     - Action
+   * - Leader (ID 0)
+     - Closes an open frame first (flush and frame-end beat). Sets the block ID, expected ID 1, position 0 and an empty
+       residue. An open hole is abandoned.
+   * - Payload of another block
+     - Dropped.
+   * - Payload, ID = expected
+     - Unpacked from the stream's position and residue. The expected ID advances.
+   * - Payload, ID > expected (gap)
+     - Requests [expected, ID - 1] once the packet has ended cleanly. With no hole open, opens the hole with the
+       stream's residue as tail bits and this packet's leading bits as head bits. The packet is placed by its ID and
+       starts at its next whole pixel. The expected ID becomes ID + 1.
+   * - Payload, ID = hole first
+     - Resent packet. Placed by its ID, starting from the tail bits. When it ends cleanly and it is the last missing
+       packet, its last pixel is completed with the head bits and the hole closes. Otherwise the hole's first ID
+       advances by one and its tail bits become this packet's end residue.
+   * - Payload, first < ID <= last
+     - Out of order. Dropped, and [first, ID] is requested.
+   * - Payload, any other ID below expected
+     - Duplicate, dropped.
+   * - Trailer
+     - With its frame open, flushes the stream's partial word and partial burst and sends the frame-end beat. A
+       trailer ID above the expected ID is a gap at the block end: [expected, ID - 1] is requested and, with no hole
+       open, the hole opens with no head bits. A trailer without an open frame of its block is dropped.
+
+After the trailer the frame is closed, but the stream keeps its block while a hole is open. Resent packets of that
+block are still placed, and their beats follow the frame-end beat. Any other payload of the closed frame is dropped.
+
+A second gap while a hole is open is requested as well, but the record keeps the first hole. When the packets of the
+second gap are resent, they fall outside the record and are dropped as duplicates, so the pixels of the second gap are
+lost, together with its two straddling pixels.
+
+The tracker has no timer. When the last resent copy of a hole's packet is lost, nothing requests it again, and the hole
+stays open until the next leader abandons it. An out-of-order arrival re-requests from the hole's first ID, so only the
+loss of the final resent packet strands a hole.
+
+Line buffers and credits
+========================
+
+Each stream owns 16 word slots in a ring, in two groups of 8. A slot holds one 256-bit word of 16 pixels of one line.
+The bank is ``slot[0]``, so consecutive words alternate banks, and the address within a bank is ``{stream, slot[3:1]}``.
+A bank is two ``fakeram_256x128`` side by side. A burst is the words of one group.
+
+``core_fetch`` keeps, per stream, the count of free slots and the next slot. Planning a word takes a slot. A burst is
+handed to ``dma_out`` when all 8 words of its group are planned, or earlier when the position jumps (a gap, a resent
+packet, a cut packet) or the frame ends. An early burst carries its own line, offset, first fill, word count (under 8)
+and last pixel count, and gives up the unused slots of its group. ``dma_out`` drains a word only after its final write
+and returns the slots per beat once the DMA side has taken it.
+
+A half can complete two words at a line end, both in one bank. The second one waits a cycle in a holding register and
+is written beside the next line's first word in the other bank.
+
+The macros have no write mask, so a packet that ends inside a word leaves a partial word. Back to back, the word stays
+in the accumulator. At a stream change it is written to its slot without its final flag (parked). When the stream's
+next descriptor arrives, the word is read back into the accumulator (restored) before new pixels are merged. A parked
+word keeps its slot, and the slot counts as taken, so no later burst can overwrite it. A trailer or a jump of a stream
+with a parked word restores the word and then writes it as final.
+
+Each bank serves one access a cycle. A write wins over a restore read, which wins over a DMA read. The outcomes are
+listed in *GVRX interface*, Collisions.
+
+Stream context
+==============
+
+The context table holds one 184-bit entry per stream: width, payload bytes, block ID, expected ID, line, offset,
+residue (length and bits) and the hole record. A 32-bit valid vector and the formats are held in registers, so a
+stream's first descriptor after a reset starts from defaults whatever the macro holds.
+
+A descriptor of a stream other than the active one looks up its entry. The lookup takes the macro port. A write-back
+that meets it waits in a one-entry buffer and goes in the next cycle without a lookup, and a lookup result is replaced
+by a write-back of the same stream that is issued after it. Before the looked-up entry is used, ``core_fetch`` waits
+until the active stream's write-back has been stored. A descriptor of the active stream does not read the macro at all
+and takes the whole state from ``core_fetch``'s registers.
+
+A packet's write-back waits for the unpacker's end residue, about three cycles after its last half.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - F0
+     - FIFO read issued.
+   * - F1
+     - Macro output registered.
+   * - F2
+     - Half decode and planning in ``core_fetch``.
+   * - U1
+     - Align shift with the residue (the residue loop).
+   * - U2
+     - Lane extract.
+   * - U3
+     - Expansion to 16 bits.
+   * - C1
+     - Compaction rotate.
+   * - C2
+     - Accumulate.
+   * - C3
+     - Line-buffer input register, written at the next edge.
+
+That is 9 stages against the limit of 12 ``core_clk`` cycles from FIFO read to line-buffer write, so up to three stages
+can be added for wire length. Every macro output is registered before any logic, and every macro input comes straight
+from a register, because the SRAM views give 218 ps clock-to-output and 50 ps setup before the 10% derate.
+
+Resets
+======
+
+``rx_rst_n`` and ``core_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own domain by
+a two-stage ``gvrx_reset_sync`` and also passed into the other domain through a second one, so the FIFO is emptied on
+both sides whichever reset is asserted. The synchronizers assert at once and release two edges after the pin rises.
+Every other register is reset synchronously and active high, because no ASAP7 scan flop has an asynchronous reset.
+
+An ``rx_clk`` reset alone drops the MAC beats, empties the FIFO, clears the stream map and the configuration queue, and
+ends the packet in flight on the core side as cut. The stream settings, contexts, line buffers, tracker and both output
+ports are kept. A beat already offered on the DMA or resend port stays valid until it is taken.
+
+A ``core_clk`` reset alone clears the stream valid vector (every stream must be configured again), the tracker and its
+request queue, the credits and the DMA side, and lowers ``dma_axis_tvalid`` and ``resend_valid``. It also empties the
+FIFO, so the receive side drops the packet in flight. The stream map is kept.
+
+The minimum length of each reset follows from the FIFO. Each side clears its pointers at its first edge in reset. The
+cleared pointer must then cross the other side's two-flop synchronizer (up to three edges of that side) and reach its
+registered free or available count (one more edge) before that side leaves reset. The slow case is the read pointer
+seen on the ``rx_clk`` side: 0.89 ns + 3 x 2.48 ns + 2.48 ns = 10.8 ns. The release adds two more edges in each domain,
+and every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 40 ns (16
+``rx_clk`` periods, 45 ``core_clk`` periods) with both clocks running, which covers that path about four times.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 20 30
+
+   * - Clock
+     - Source and pin
+     - Period
+     - Use
+   * - ``core_clk``
+     - chip PLL, southwest corner
+     - 888.89 ps (1.125 GHz)
+     - FIFO read side and every core unit
+   * - ``rx_clk``
+     - MAC, west edge
+     - 2482.44 ps (402.83 MHz)
+     - parser, stream map, FIFO write side
+   * - ``scan_clk``
+     - test controller, south edge
+     - 10 ns
+     - shift only
+
+``core_clk`` and ``rx_clk`` are asynchronous. Each passes through its own clock controller (``gvrx_occ``), placed at
+its clock pin, before its tree. The controller synchronizes ``scan_mode`` and ``scan_en`` into the fast clock, counts
+capture pulses and gates two legs: the fast leg with a clock gate on the fast clock, and the scan leg with a clock gate
+on ``scan_clk`` enabled by ``scan_mode`` and ``scan_en`` straight from the pins. One OR cell merges the legs, and at
+most one leg is open at a time.
+
+* With ``scan_mode`` low, the fast leg is always open.
+* With ``scan_mode`` and ``scan_en`` high, the scan leg is open and the fast leg is closed.
+* When ``scan_en`` falls, the fast leg opens after the synchronizer has seen it, passes exactly two full fast-clock
+  periods and closes.
+* When ``scan_en`` rises again, the scan leg opens.
+
+The controller's own registers run on the free-running fast clock and are not on a chain. The scan leg follows the
+pins, so it relies on the tester holding ``scan_clk`` low from 20 ns before to 40 ns after every ``scan_en`` change.
+The fast leg's two pulses start within three fast periods of the ``scan_en`` change and end within 15 ns on
+``rx_clk``, well inside that window.
+
+Timing modes
+============
+
+Every mode has its own SDC. Each is timed for setup and hold at SS (0.63 V, 100 C) and for hold at FF, with 5% OCV on
+cells and nets and 10% on the SRAM macros, whose Liberty is typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Mode
+     - Case analysis
+     - Clocks at the registers
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` and ``rx_clk``, defined again at each controller output.
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` at both controller outputs. The fast clocks still clock the controllers.
+   * - ``capture``
+     - ``scan_mode`` = 1, ``scan_en`` = 0
+     - ``core_clk`` and ``rx_clk`` through the controllers' gates.
+
+The implementation flow uses a fourth set, with ``scan_mode`` tied low and ``scan_en`` left free, so that the chains are
+timed and get hold repair.
+
+Setup uncertainty is 25 ps on ``core_clk``, 60 ps on ``rx_clk`` and 200 ps on ``scan_clk``, and hold uncertainty is
+10 ps on all three. Crossings between the two fast clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period with ``set_false_path -hold``, never by clock groups. Port budgets count from the mean clock
+arrival at the port registers, so the insertion delay does not enter them, but each port register must sit within the
+port-skew window of that mean. In ``shift`` every input and output is held to 4 ns against ``scan_clk``, and
+``scan_out`` is excluded from timing in the other modes, because it carries chain data only in ``shift``.
+
+Floorplan
+=========
+
+The core is a 1.6:1 rectangle, wider than tall, at 54% utilization counting cells, taps and macros. The first cut is
+sized from the expected routed area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Synthesized cells (estimate)
+     - 5,800
+   * - Scan flops
+     - 500
+   * - Growth through tree, hold and timing repair, 8 to 24% (16% taken)
+     - 1,008
+   * - Macros: 6 x 102.1 + 4 x 68.1 + 4 x 1,404.5
+     - 6,503
+   * - Total at 54%: 13,811 / 0.54
+     - 25,576
+
+At 1.6:1 that gives 202 x 126 um, or 199 x 124 um at 8% growth and 206 x 129 um at 24%. The first cut takes
+203 x 127 um. The outline is recomputed from the first routed area and fixed at RTL freeze.
+
+The macros are placed by data flow:
+
+* The west fifth holds the ``rx_clk`` domain, fed from the MAC pins on the west edge, with the ``rx_clk`` controller at
+  its pin.
+* The six FIFO macros stand at about a fifth of the width in two columns of three, mirrored so that their pins face
+  east toward the read side. The write data crosses them on M5 to M7.
+* The middle holds ``core_fetch``, the four context macros next to the residue loop, and ``packet_tracker`` near the
+  resend pins on the south edge.
+* The east half holds the four line buffers as two mirrored pairs flush against the north edge (84 of the 127 um), each
+  pair with its pin edges facing a shared channel for its write and read registers. ``unpack`` and ``compact`` fill the
+  band south of them, centred under the channels, and ``dma_out`` runs along the east edge.
+* The ``core_clk`` controller sits at the southwest corner. A trunk of placed buffers on M6 and M7 with a non-default
+  rule runs from it to the centre of the core-domain sinks, and the tree is built below its taps.
+
+Every macro has its pins on its left edge on M4 and blocks M1 to M4. Signals route on M1 to M7. The power grid uses M1
+rails and straps up to M9, with the supply pins on M9.
+
+Sizes and margins
+=================
+
+Cell count
+----------
+
+``LANES`` in ``gvrx_pkg`` sets the unpacker width, 16 as planned. Lanes above 16 would never receive a pixel, and
+fewer than 16 need a gearbox that widens the residue loop. If the first synthesis is within 10% of 48,000 cells or
+below, 16 lanes stay and the planned size is corrected. Above that, the gearbox is designed and reviewed before
+``LANES`` is lowered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Units
+     - Cells (estimate)
+   * - ``rx_parse``, ``rx_align``, ``rx_stream_map``, ``rx_config``, FIFO write
+     - 11,000
+   * - ``payload_fifo``, ``core_fetch``
+     - 2,500
+   * - ``stream_context``, ``packet_tracker``
+     - 6,000
+   * - ``unpack`` (16 lanes)
+     - 13,000
+   * - ``compact``
+     - 8,000
+   * - ``line_buffer``, ``dma_out``
+     - 6,000
+   * - Controllers, synchronizers, clock gates
+     - 500
+   * - Total before scan, tree and hold repair
+     - 47,000
+
+Hold repair at the 1,112 SRAM inputs could add up to 5,500 buffers if the macros were clocked apart from their
+registers. The macros' clock pins are therefore hung on the register tree, each macro's input registers are placed at
+its pins, and the HB delay cells are allowed.
+
+Clock insertion
+---------------
+
+Insertion delay, from the clock pin through the controller to the registers, must stay within 350 ps in each domain and
+mode, with skew within 80 ps. In RVT the ``core_clk`` path sums to about 400 ps (glitch-free mux 77, controller gate
+37, trunk 78, unit gate 45, tree 150 to 175), so the controller, trunk, clock gates and tree buffers are SLVT and the
+budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Budget (ps)
+   * - Controller
+     - 60
+   * - Trunk from the southwest corner
+     - 60
+   * - Tree and leaves, clock gates at leaf level
+     - 200
+   * - Margin
+     - 30
+
+FIFO depth
+----------
+
+At 100GbE a 1,464-byte payload packet arrives as 1,538 bytes on the wire (headers, FCS, preamble and gap) and fills 47
+entries (one descriptor and 46 payload entries), so entries arrive at 382 M/s, 0.34 per ``core_clk`` cycle. Of the 32
+entries, one is the reserve and about three are hidden by the pointer synchronizer and the registered free count. The
+remaining 28 entries cover about 80 ``core_clk`` cycles of ``dma_axis_tready`` low before a packet is cut.
+
+Latency
+-------
+
+The pipeline above has 9 stages against 12 cycles. A placed or resent packet waits for its divider before its first
+read, so its payload does not add to the latency.
+
+Peak pixel rate
+---------------
+
+A packet costs its descriptor (two half reads) and two half reads per 32-byte entry, so a Mono8 packet of P payload
+bytes gives at most P / (2 + 2 ceil(P/32)) pixels a cycle: 15.57 at 1,464 bytes, against the goal of 15.2.
+
+The line-buffer credit loop must not lower this. At Mono8 one word is planned per cycle. A slot is held from planning
+to its write (about 7 cycles), and then until its beat is drained and its credit is back (about 2 cycles). A burst
+starts draining once all 8 words are planned, which takes those same 7 cycles, so it adds nothing. About 9 slots are
+therefore in use, and the read check reserves two words for each of up to three reads not yet planned, 6 more. The
+total of 15 fits in 16 slots with one to spare, so the loop sustains one word a cycle and the expected figure stays at
+15.57. In general the rate is min(P / (2 + 2 ceil(P/32)), 16 x (16 - R) / L) pixels a cycle for a reserve of R slots
+and a loop of L cycles, so the goal holds up to L = 10.5 with R = 6. In steady state the write of word w and the DMA
+read of word w - 1 fall in opposite banks. A collision costs the read one cycle and puts them back in opposite banks.
+
+A short line can make two words a half. Because the second word waits in the holding register, the rate in that case
+is set by the widths test, not by this loop.
+
+Verification
+============
+
+The specification and a Python reference model come first. The model generates the test cases and their expected DMA
+beats and resend requests, and a self-checking SystemVerilog testbench, written from this specification by another
+author than the RTL, checks the RTL and netlists under ``signoff``. The runs are selected with ``+test=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Sustained traffic at both nominal clocks, all formats and several streams. Gives the activity for power.
+   * - ``peak``
+     - Bursts of about six back-to-back 1,464-byte Mono8 frames with ``rx_clk`` at 1.6 ns, staying below FIFO full,
+       then a gap. Prints ``FIGURE pixels_per_cycle``, counted over the cycles in which the FIFO holds data.
+   * - ``formats``
+     - Back-to-back packets of one stream in every format, with payloads that are not a multiple of the pixel size.
+   * - ``gaps``
+     - Lost, late, out-of-order, cut and MAC-bad packets, resends after the trailer, second gaps and end-of-block
+       losses, in 10p and 12p.
+   * - ``stalls``
+     - Long and random ``dma_axis_tready`` stalls, a backlog drained at the peak rate, FIFO overflow.
+   * - ``interleave``
+     - Streams interleaved with payloads that end inside a word, in 8-bit and 10p.
+   * - ``config``
+     - Configuration frames mixed with payload and sent during FIFO overflow.
+   * - ``reset_rx``, ``reset_core``, ``reset_both``
+     - Each reset alone and both together, at the minimum length, in mid-traffic with ``tready`` low, from a random
+       state, with an access in the first cycle after each reset ends.
+   * - ``widths``
+     - Line widths that are not a multiple of 16, in every format, and short lines.
+
+Two Murphi models (``make model``, run with rumur outside CI) check the tracker's rules and the context pipeline. The
+runner ``model/murphi/run.sh`` fails on any error or on a run longer than five minutes, and with ``--literal`` it also
+runs each of the rules below at its first, literal reading and requires the model to fail.
+
+The tracker model exchanges packets between a camera, a link that loses, cuts and overflows them, the tracker, and a
+host that answers resend requests. A message that the tracker's state does not expect is an error. The model checks that
+no pixel is built from the wrong bits, that no pixel of an accepted packet is delivered twice, that the hole record
+stays behind the expected ID, that every pixel arrives when no resent copy is lost (apart from the outcomes stated
+above), and that the link and the resend path always drain. It covers one stream, five packets, up to three losses or
+cuts, a second block and a request queue of two. It leaves out the divider and the real bit positions, which it
+replaces by "the tail of packet k" at every packet boundary (the worst case), and it loses leaders and trailers only
+through FIFO overflow.
+
+The pipeline model runs cycle by cycle from the FIFO read through the context port, the residue source, the
+accumulator and the two line-buffer banks, with two streams, in-order, placed and trailer packets and FIFO bubbles. It
+checks that no context read returns an entry with a write-back still to come, that a restored word is the parked one
+and arrives before its first use, that the accumulator never holds two streams' words, and that the FIFO read never
+stops for good. It assumes the context read on the port one cycle after the descriptor's low half, the write-back three
+cycles after a packet's last half, the restore read five cycles after its command and the line-buffer write seven
+cycles after planning. The model gives the context port to the write-back, while the RTL gives it to the lookup and
+forwards the write-back into the result, so both use the latest entry. It leaves out the credits and the DMA reads (the lowest priority on a bank, they cannot delay a
+write or a restore), the second word of a line end, and packets longer than two halves.
+
+Each rule that the models decided, with its failing case and its test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Rule
+     - Failing case at the first reading
+     - Test
+   * - Out-of-order resend requests [first, ID]
+     - Packets 1 and 2 lost, packet 3 opens [1, 2]. Resent 1 is cut, resent 2 is dropped and only [2, 2] is
+       requested, again and again. Packet 1 is never requested.
+     - ``gaps``: 10p, drop 2 and 3, mark the resent 2 bad, expect [2, 3] after the resent 3.
+   * - A trailer ID above the expected ID is a gap
+     - The last packet is cut and the trailer follows. Nothing requests the last packet.
+     - ``gaps``: drop the last packet, expect [N, N] after the trailer.
+   * - Bypass only after an in-order or placed packet that ended cleanly
+     - Packet 1 lost, packet 2 opens [1, 1], resent 1 closes it, packet 3 follows back to back and takes resent 1's
+       end residue. The pixel between packets 2 and 3 is wrong.
+     - ``gaps``: 12p, 1,460-byte payload, a resent packet directly followed by the next new packet.
+   * - Resends are placed after the trailer
+     - Packet 1 lost, packets 2 to 4 and the trailer arrive, resent 1 finds no open frame and is dropped.
+     - ``gaps``: resend after the trailer, beats after the frame-end beat.
+   * - A descriptor of the active stream never reads the macro
+     - A payload packet ends and a trailer or placed packet of the same stream follows. Its read reaches the port a
+       cycle before the write-back.
+     - Every frame end, and ``gaps`` with a placed packet right after a packet of its stream.
+   * - Restore with the descriptor's low half
+     - The payload read released in the low-half cycle reaches planning before the restored word can be back.
+     - ``interleave``
+   * - First use at least 3 cycles after the restore
+     - A word parked in bank 0. A short packet of another stream writes bank 0 in the cycle of the restore read, which
+       waits, and a use 2 cycles after the restore finds the word not back.
+     - ``interleave`` and ``widths``: Mono8, stream A ending mid-word, a 1 to 3 entry packet of stream B, then A's
+       trailer and A's next packet.
+   * - A cut packet commits nothing
+     - The tracker model requires it for every rule above.
+     - ``gaps`` and ``stalls``
