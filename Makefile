@@ -1,0 +1,49 @@
+# GVRX build, test and sign-off
+
+SHELL    := /bin/bash
+BUILD    := build
+CONFIG   := signoff/gvrx.toml
+PYTHON   ?= python3
+JOBS     ?= 8
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+RTL      := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint cases bench mutants coverage model occ early ci signoff clean
+
+all: lint bench
+
+# RTL lint, with the kit's memory models and cell models renamed to the SLVT flavour
+$(BUILD)/lint/cells_sl.v: $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+	mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+lint: $(BUILD)/lint/cells_sl.v
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module gvrx $(RTL) \
+	  tb/macros/fakeregfile_32x46.v $(PLATFORM)/verilog/fakeram_32x46.v $(PLATFORM)/verilog/fakeram_256x128.v \
+	  $(BUILD)/lint/cells_sl.v 2>&1 | tee $(BUILD)/lint/lint.log | grep -E '^%Error' && exit 1 || true
+	@echo "lint: done, warnings in $(BUILD)/lint/lint.log"
+
+# test cases from the reference model (committed; regenerate after a model change)
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# testbench on the RTL through the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+# protocol models (rumur), outside CI
+model:
+	bash model/murphi/run.sh
+
+# clock controller simulation
+occ:
+	bash tests/occ/run.sh
+
+clean:
+	rm -rf $(BUILD)/*
