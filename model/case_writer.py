@@ -38,6 +38,7 @@ class Case:
         self.blocks = {}
         self.watchdog = 0
         self.rx_cycles = 0
+        self.frame_record = 0
 
     # frame slots and expected images
 
@@ -50,6 +51,7 @@ class Case:
         packets = (len(source.data) + state.payload_bytes - 1) // state.payload_bytes
         slot = Slot(len(self.slots), stream, state.fmt, state.width, state.payload_bytes,
                     source.block, len(self.pixels), pixels, packets)
+        slot.record = self.frame_record
         self.slots.append(slot)
         self.pixels.extend(pixels)
         if self.engine.loose and self.engine.loose_check:
@@ -94,6 +96,7 @@ class Case:
             self.pending_idle = 0
             self.rx_cycles += idle + 1
             self.record(REC_BEAT, idle, ctl, len(chunk), int.from_bytes(chunk, "little"))
+        self.frame_record = len(self.records) - 1
         if reset_at is None:
             return self.engine.frame(frame, bad, block, first, apply)
         result = self.engine.frame(frame, bad, block, first, apply=False)
@@ -198,14 +201,14 @@ class Case:
                     words[0], words[1] = entry[1], entry[2]
                 handle.write("%02x%02x%04x%08x%08x%08x%08x\n" % (kind, stream, slot, *words))
 
-        # frame slots
+        # frame slots, each with the stimulus record of its leader's last beat
         if len(self.slots) > SLOT_LIMIT or len(self.pixels) > PIXEL_LIMIT:
             raise ModelError("%s: too many slots or pixels" % self.name)
         with open(os.path.join(folder, "frames.hex"), "w") as handle:
             handle.write(title)
             for slot in self.slots:
-                handle.write("%02x%02x%04x%08x%04x%04x%08x%08x\n" % (
-                    slot.stream, slot.fmt, slot.width, slot.height, slot.payload_bytes, slot.block,
+                handle.write("%08x%02x%02x%04x%08x%04x%04x%08x%08x\n" % (
+                    slot.record, slot.stream, slot.fmt, slot.width, slot.height, slot.payload_bytes, slot.block,
                     slot.base, len(slot.pixels)))
 
         # expected pixels, sixteen a line, pixel 0 in the low bits

@@ -26,19 +26,18 @@ def full_steps(block):
 
 
 def send_step(case, block, step, idle=0, expect=None):
-    """Send one step of a block: L leader, T trailer, k payload, ('bad', k), ('data', k)."""
+    """Send one step of a block: L leader, T trailer, k payload, ('bad', L, T or k) marked bad by the MAC."""
     case.idle(idle)
+    bad = isinstance(step, tuple) and step[0] == "bad"
     number = step[1] if isinstance(step, tuple) else step
     if isinstance(number, int) and not 1 <= number <= block.count:
         raise ModelError("%s: block %d has no packet %d" % (case.name, block.block, number))
-    if step == "L":
-        result = case.send(block.leader(), block=block)
-    elif step == "T":
-        result = case.send(block.trailer(), block=block)
-    elif isinstance(step, tuple) and step[0] == "bad":
-        result = case.send(block.payload(step[1]), bad=True, block=block)
+    if number == "L":
+        result = case.send(block.leader(), bad=bad, block=block)
+    elif number == "T":
+        result = case.send(block.trailer(), bad=bad, block=block)
     else:
-        result = case.send(block.payload(step), block=block)
+        result = case.send(block.payload(number), bad=bad, block=block)
     if expect is not None and result != expect:
         raise ModelError("%s: step %s of block %d gave %s, not %s" % (case.name, step, block.block, result, expect))
     return result
@@ -128,9 +127,9 @@ def case_formats(seed):
         (17, MONO12PACKED, 96, 301, 1920),
         (21, 5, 48, 5, 192),
         (26, 6, 1000, 8964, 12000),
-        (30, 7, 17, 1, 34),
+        (30, 7, 17, 2, 34),
         (8, MONO10P, 40, 3, 240),
-        (19, MONO12P, 16, 1, 32),
+        (19, MONO12P, 16, 2, 32),
         (24, MONO12PACKED, 64, 7, 320),
         (1, MONO10PACKED, 33, 11, 330),
     ]
@@ -157,6 +156,7 @@ def case_gaps(seed):
         12: (MONO12P, 400, 1465),
         20: (MONO12PACKED, 150, 301),
         28: (MONO10PACKED, 90, 1001),
+        16: (MONO12P, 480, 1460),
     }
     for stream, (fmt, width, payload) in streams.items():
         case.configure(stream, fmt, width, payload, port_of(stream))
@@ -166,10 +166,19 @@ def case_gaps(seed):
     def send(b, steps=None):
         send_block(case, b, steps, idle=2)
 
-    def block(stream, packets):
+    def block(stream, packets, exact=False):
         fmt, width, payload = streams[stream]
         pixels = packets * 8 * payload // pixel_bits(fmt)
-        return case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+        height = height_for(width, pixels)
+        if exact:
+            while (height * width * pixel_bits(fmt) + 8 * payload - 1) // (8 * payload) < packets:
+                height += 1
+        return case.block(port_of(stream), fmt, width, height, payload)
+
+    def expect(b, steps):
+        """Send (step, result) pairs, each result checked against the model."""
+        for step, result in steps:
+            send_step(case, b, step, idle=2, expect=result)
 
     # single loss, resend before the trailer
     b = block(4, 8)
@@ -190,9 +199,11 @@ def case_gaps(seed):
     b = block(12, 8)
     send(b, ["L", 1, 2, 5, 6, 4, 3, 4] + list(range(7, b.count + 1)) + ["T"])
 
-    # second hole while the first is open
-    b = block(4, 9)
-    send(b, ["L", 1, 3, 4, 6, 7, 2, 5] + list(range(8, b.count + 1)) + ["T"])
+    # second hole while the first is open: not requested, its pixels lost; a later first hole is requested again
+    b = block(4, 12)
+    expect(b, [("L", "leader"), (1, "in order"), (3, "placed"), (4, "in order"), (6, "second gap"),
+               (7, "in order"), (2, "resent"), (5, "duplicate"), (8, "in order"), (10, "placed"), (9, "resent")])
+    send(b, list(range(11, b.count + 1)) + ["T"])
 
     # bad frames in order, resent later
     b = block(12, 8)
@@ -223,11 +234,45 @@ def case_gaps(seed):
     b = block(28, 4)
     send(b)
 
-    # two streams with holes interleaved
+    # two streams with holes interleaved (requests taken at once)
     c = block(20, 6)
     d = block(4, 6)
     interleave(case, idle=lambda: 2, plans=[(c, ["L", 1, 2, 4, 5, 3, 6] + list(range(7, c.count + 1)) + ["T"]),
                       (d, ["L", 2, 1, 3, 5, 6, 4] + list(range(7, d.count + 1)) + ["T"])])
+    case.rready(READY_RANDOM, 70, 12)
+
+    # resent packet cut, then a later one out of order: [first, ID] is requested again
+    b = block(4, 5, exact=True)
+    if b.count != 5:
+        raise ModelError("out-of-order block has %d packets" % b.count)
+    expect(b, [("L", "leader"), (1, "in order"), (4, "placed"), (5, "in order"), (("bad", 2), "bad"),
+               (3, "out of order"), (2, "resent"), (3, "resent"), ("T", "trailer")])
+
+    # last packet cut: the trailer requests it, and its resend follows the frame-end beat
+    b = block(12, 6)
+    n = b.count
+    expect(b, [("L", "leader")] + [(k, "in order") for k in range(1, n)] +
+           [(("bad", n), "bad"), ("T", "trailer"), (n, "resent")])
+
+    # resent packet directly followed by the next new packet, 12p with 1,460-byte payloads
+    b = block(16, 8)
+    expect(b, [("L", "leader"), (1, "in order"), (3, "placed"), (2, "resent"), (4, "in order")])
+    send(b, list(range(5, b.count + 1)) + ["T"])
+
+    # placed and resent packets marked bad commit nothing and request nothing
+    b = block(20, 10)
+    expect(b, [("L", "leader"), (1, "in order"), (("bad", 3), "bad"), (4, "placed"), (5, "in order"),
+               (("bad", 2), "bad"), (2, "resent"), (3, "resent")])
+    send(b, list(range(6, b.count + 1)) + ["T"])
+
+    # trailers without their open frame are dropped, and the next leader closes the open frame
+    a = block(28, 3)
+    b = block(28, 3)
+    c = block(28, 3)
+    expect(a, [("L", "leader")] + [(k, "in order") for k in range(1, a.count + 1)] + [(("bad", "T"), "dropped")])
+    expect(b, [(("bad", "L"), "dropped"), (1, "stale"), (2, "stale"), ("T", "dropped")])
+    expect(c, [("L", "leader")] + [(k, "in order") for k in range(1, c.count + 1)] +
+           [("T", "trailer"), ("T", "dropped")])
     case.end()
     return case
 
@@ -425,14 +470,16 @@ def reset_case(name, seed, which):
     interleave(case, [(block, None) for block in blocks()])
     case.wait()
 
-    # reset inside a long payload frame, at the last beat of a frame, and inside a leader
+    # reset inside a long payload frame, at the last beat of a frame, and inside a leader, each with a resend
+    # request held on its port
     for round_number in range(3):
         case.begin_loose()
+        case.rready(READY_LOW)
         first, second, third = blocks()
         if round_number < 2:
-            interleave(case, [(first, ["L", 1]), (second, ["L", 1]), (third, ["L", 1, 2])])
+            interleave(case, [(first, ["L", 1]), (second, ["L", 1]), (third, ["L", 2, 3])])
         else:
-            interleave(case, [(first, ["L", 1, 2]), (second, ["L", 1])])
+            interleave(case, [(first, ["L", 2, 3]), (second, ["L", 1])])
         case.tready(READY_LOW)
         if round_number == 0:
             frame = first.payload(2)
@@ -449,7 +496,11 @@ def reset_case(name, seed, which):
         case.idle(40)
         configure_all()
         case.wait(quiet=600)
-        interleave(case, [(block, None) for block in blocks()], idle=lambda: rng.randrange(0, 3))
+
+        # traffic after the reset, with a gap so that a request follows it too
+        first, second, third = blocks()
+        interleave(case, [(first, ["L", 1, 3, 2, "T"]), (second, None), (third, None)],
+                   idle=lambda: rng.randrange(0, 3))
         case.wait()
     case.end()
     return case

@@ -12,6 +12,8 @@ GVSP_LEADER = 1
 GVSP_TRAILER = 2
 GVSP_PAYLOAD = 3
 STREAMS = 32
+PAYLOAD_MIN = 2
+PAYLOAD_MAX = 9000
 
 # Stimulus record opcodes, read by the testbench
 REC_BEAT = 0
@@ -285,6 +287,7 @@ class StreamState:
         self.hole_open = False
         self.hole_first = 0
         self.hole_last = 0
+        self.hole_head = False
         self.last_line = 0
         self.max_line = 0
         self.written = False
@@ -363,6 +366,8 @@ class Engine:
         state = self.streams[stream]
         if not self.loose and state.in_frame:
             raise ModelError("stream settings changed inside an open frame of stream %d" % stream)
+        if not PAYLOAD_MIN <= payload_bytes <= PAYLOAD_MAX:
+            raise ModelError("stream %d: payload of %d bytes is outside the specified range" % (stream, payload_bytes))
         fresh = StreamState()
         fresh.valid = True
         fresh.fmt = fmt
@@ -414,7 +419,7 @@ class Engine:
         # leader
         if kind == GVSP_LEADER:
             if bad:
-                raise ModelError("bad leader")
+                return "dropped"
             if state.in_frame:
                 self.frame_end(stream, None)
             if source is None or source.block != block:
@@ -430,19 +435,32 @@ class Engine:
             state.written = False
             return "leader"
 
-        # trailer
+        # trailer: a gap at the block end is requested and, with no hole open, opens one without head bits
         if kind == GVSP_TRAILER:
             if bad or not state.in_frame or block != state.block:
-                raise ModelError("trailer outside its frame on stream %d" % stream)
+                return "dropped"
+            if packet_id < state.expected:
+                raise ModelError("trailer %d below the expected packet %d" % (packet_id, state.expected))
+            if packet_id > state.expected:
+                if state.hole_open:
+                    raise ModelError("trailer gap while a hole is open on stream %d" % stream)
+                self.request(stream, state.expected, packet_id - 1, header_record)
+                state.hole_open = True
+                state.hole_first = state.expected
+                state.hole_last = packet_id - 1
+                state.hole_head = False
+                state.expected = packet_id
             self.frame_end(stream, last_record)
             state.in_frame = False
             return "trailer"
 
-        # payload
+        # payload of another block
         if block != state.block:
             return "stale"
         start = (packet_id - 1) * packet_bits
         end = start + 8 * length
+
+        # A cut or bad packet commits nothing: the pixels it delivered may be seen, and no request is made.
         if packet_id >= state.expected:
             if not state.in_frame:
                 return "closed"
@@ -455,35 +473,46 @@ class Engine:
                 state.position = end
                 state.expected += 1
                 return "in order"
+            self.deliver(stream, -(-start // bits), end // bits - 1, optional=bad)
             if bad:
-                raise ModelError("bad packet after a gap")
-            self.request(stream, state.expected, packet_id - 1, header_record)
+                return "bad"
+
+            # a second gap while a hole is open is not requested, and its pixels are lost
             if not state.hole_open:
+                self.request(stream, state.expected, packet_id - 1, header_record)
                 state.hole_open = True
                 state.hole_first = state.expected
                 state.hole_last = packet_id - 1
-            self.deliver(stream, -(-start // bits), end // bits - 1)
+                state.hole_head = True
+                result = "placed"
+            else:
+                result = "second gap"
             state.position = end
             state.expected = packet_id + 1
-            return "placed"
+            return result
 
-        # resent, out of order or duplicate
+        # resent packet, placed after the trailer too while its hole is open
         if state.hole_open and packet_id == state.hole_first:
-            if bad:
-                raise ModelError("bad resent packet")
             last = end // bits - 1
+            if bad:
+                self.deliver(stream, start // bits, last, optional=True)
+                return "bad"
             if state.hole_first == state.hole_last:
-                if end % bits:
+                if end % bits and state.hole_head:
                     last += 1
                 state.hole_open = False
             else:
                 state.hole_first += 1
             self.deliver(stream, start // bits, last)
             return "resent"
+
+        # out of order: re-request from the hole's first packet
         if state.hole_open and state.hole_first < packet_id <= state.hole_last:
             if not state.in_frame:
                 raise ModelError("out-of-order resend after the trailer")
-            self.request(stream, packet_id, packet_id, header_record)
+            if bad:
+                return "bad"
+            self.request(stream, state.hole_first, packet_id, header_record)
             return "out of order"
         return "duplicate"
 

@@ -101,7 +101,7 @@ module gvrx_tb;
   logic [31:0] params [0:PARAM_COUNT-1];
   logic [311:0] stim [0:STIM_MAX-1];
   logic [159:0] sequence_table [0:SEQUENCE_MAX-1];
-  logic [159:0] frames [0:SLOT_MAX-1];
+  logic [191:0] frames [0:SLOT_MAX-1];
   logic [255:0] pixels [0:PIXEL_WORDS-1];
   logic [167:0] resends [0:RESEND_MAX-1];
   logic [63:0] loose_rows [0:LOOSE_MAX-1];
@@ -171,6 +171,19 @@ module gvrx_tb;
   logic prev_dma_last = 1'b0;
   bit prev_resend_wait = 1'b0;
   logic [127:0] prev_resend_data = '0;
+
+  // first transfers after a reset: after a core reset they must come from frames sent after it, and after a
+  // receive reset alone the beat and the request offered at the reset must be the first ones taken
+  int release_record = -1;
+  bit dma_first_pending = 1'b0;
+  bit resend_first_pending = 1'b0;
+  bit held_dma_pending = 1'b0;
+  logic [255:0] held_dma_data = '0;
+  logic [31:0] held_dma_keep = '0;
+  logic [39:0] held_dma_user = '0;
+  logic held_dma_last = 1'b0;
+  bit held_resend_pending = 1'b0;
+  logic [127:0] held_resend_data = '0;
 
   // clocks
   always begin
@@ -246,6 +259,11 @@ module gvrx_tb;
 
   function automatic int slot_pixels(int slot);
     return int'(frames[slot][31:0]);
+  endfunction
+
+  // stimulus record of the last beat of the slot's leader
+  function automatic int slot_record(int slot);
+    return int'(frames[slot][191:160]);
   endfunction
 
   function automatic int format_bits(int format);
@@ -450,8 +468,8 @@ module gvrx_tb;
     end
   endfunction
 
-  // Check a frame-end beat against the stream's sequence.
-  function automatic void match_frame_end(int stream, int line);
+  // Check a frame-end beat against the stream's sequence; returns the slot or -1.
+  function automatic int match_frame_end(int stream, int line);
     int index;
     int kind;
     int latency;
@@ -459,7 +477,7 @@ module gvrx_tb;
       index = seq_ptr[stream];
       if (index >= seq_end[stream]) begin
         fail($sformatf("stream %0d: frame end (line %0d) after the end of its expected sequence", stream, line));
-        return;
+        return -1;
       end
       kind = entry_kind(index);
       if (kind == SEQ_OPT) begin
@@ -482,7 +500,7 @@ module gvrx_tb;
           end
         end
         advance(stream);
-        return;
+        return entry_slot(index);
       end
       if (kind == SEQ_LOOSE) begin
         loose_frame_ends[stream] += 1;
@@ -490,7 +508,7 @@ module gvrx_tb;
             slot_width(entry_slot(index))) begin
           fail($sformatf("stream %0d frame slot %0d: unexpected frame end on line %0d", stream, entry_slot(index), line));
         end
-        return;
+        return entry_slot(index);
       end
       fail($sformatf("stream %0d: frame end on line %0d where the %s is expected (%s)",
                      stream, line, kind_name(kind), pending_text(stream)));
@@ -501,7 +519,40 @@ module gvrx_tb;
       if (seq_ptr[stream] < seq_end[stream] && entry_kind(seq_ptr[stream]) == SEQ_FEND) begin
         advance(stream);
       end
+      return -1;
+    end
+  endfunction
+
+  // Check that the first beat after a core reset belongs to a frame sent after it.
+  function automatic void check_first_beat(int stream, int slot);
+    if (!dma_first_pending) begin
       return;
+    end
+    dma_first_pending = 1'b0;
+    if (slot < 0) begin
+      fail($sformatf("stream %0d: the first DMA beat after the core reset matches no frame sent after the reset", stream));
+    end else if (slot_record(slot) <= release_record) begin
+      fail($sformatf("stream %0d: the first DMA beat after the core reset belongs to frame slot %0d (block %0d), sent before the reset",
+                     stream, slot, slot_block(slot)));
+    end
+  endfunction
+
+  // Check that the first request after a core reset is for a block whose leader came after it.
+  function automatic void check_first_request(logic [127:0] data);
+    int found;
+    if (!resend_first_pending) begin
+      return;
+    end
+    resend_first_pending = 1'b0;
+    found = -1;
+    for (int slot = 0; slot < int'(params[3]); slot++) begin
+      if (slot_stream(slot) == int'(data[52:48]) && slot_block(slot) == int'(data[79:64])) begin
+        found = slot;
+      end
+    end
+    if (found < 0 || slot_record(found) <= release_record) begin
+      fail($sformatf("the first resend request after the core reset (stream %0d block %0d packets %0d..%0d) is for no frame sent after the reset",
+                     data[52:48], data[79:64], data[23:0], data[47:24]));
     end
   endfunction
 
@@ -541,7 +592,7 @@ module gvrx_tb;
         fail($sformatf("stream %0d: malformed frame-end beat (tkeep %08h tlast %0d burst beat %0d offset %0d flags %0b)",
                        stream, keep, last, burst_beats, offset, user[38:37]));
       end
-      match_frame_end(stream, line);
+      check_first_beat(stream, match_frame_end(stream, line));
       return;
     end
 
@@ -585,6 +636,8 @@ module gvrx_tb;
       end
     end
 
+    check_first_beat(stream, matched);
+
     // flags
     if (matched >= 0) begin
       if (user[37] != (line == 0 && offset == 0 && first == 0)) begin
@@ -602,8 +655,10 @@ module gvrx_tb;
     int index;
     int kind;
     int latency;
+    int ahead;
     logic [127:0] expected;
     requests_taken += 1;
+    check_first_request(data);
     if (data[63:53] != 0 || data[127:80] != 0) begin
       fail($sformatf("resend request %032h has reserved bits set", data));
     end
@@ -627,10 +682,26 @@ module gvrx_tb;
       return;
     end
     expected = resends[index][127:0];
+
+    // On a mismatch, continue from the request if it is expected later, else keep waiting for the expected one.
     if (data !== expected) begin
-      fail($sformatf("resend request: expected stream %0d block %0d packets %0d..%0d, got stream %0d block %0d packets %0d..%0d",
-                     expected[52:48], expected[79:64], expected[23:0], expected[47:24],
+      ahead = -1;
+      for (int i = index + 1; i < resend_count && int'(resends[i][167:160]) == RES_REQ; i++) begin
+        if (ahead < 0 && resends[i][127:0] === data) begin
+          ahead = i;
+        end
+      end
+      if (ahead < 0) begin
+        fail($sformatf("unexpected resend request: stream %0d block %0d packets %0d..%0d, expected stream %0d block %0d packets %0d..%0d next",
+                       data[52:48], data[79:64], data[23:0], data[47:24],
+                       expected[52:48], expected[79:64], expected[23:0], expected[47:24]));
+        return;
+      end
+      fail($sformatf("resend request stream %0d block %0d packets %0d..%0d not made, and %0d more skipped before stream %0d block %0d packets %0d..%0d",
+                     expected[52:48], expected[79:64], expected[23:0], expected[47:24], ahead - index - 1,
                      data[52:48], data[79:64], data[23:0], data[47:24]));
+      index = ahead;
+      resend_ptr = ahead;
     end
     if (resends[index][159:128] != NO_RECORD && rready_mode == READY_HIGH) begin
       latency = int'(core_cycle - stim_cycle[resends[index][159:128]]);
@@ -645,7 +716,8 @@ module gvrx_tb;
     resend_ptr += 1;
   endfunction
 
-  // A cut or lost packet followed by a delivered one must have been requested again.
+  // The first cut or lost packet that a later packet, delivered whole, shows as a gap must have been requested.
+  // Only the first: a cut or bad packet commits nothing, and later gaps while its hole is open are not requested.
   function automatic void close_loose(int stream, int index);
     int slot;
     int base;
@@ -662,7 +734,7 @@ module gvrx_tb;
       if (loose_count[base + packet] < int'(loose_rows[base + packet][23:0])) begin
         later = 1'b0;
         for (int next = packet + 1; next < count; next++) begin
-          if (loose_count[base + next] != 0) begin
+          if (loose_count[base + next] == int'(loose_rows[base + next][23:0]) && loose_count[base + next] != 0) begin
             later = 1'b1;
           end
         end
@@ -674,8 +746,11 @@ module gvrx_tb;
           end
         end
         if (later && !found) begin
-          fail($sformatf("stream %0d block %0d: packet %0d was cut (%0d of %0d whole pixels) and a later packet was placed, but no resend was requested",
+          fail($sformatf("stream %0d block %0d: packet %0d was cut (%0d of %0d whole pixels) and a later packet was delivered whole, but no resend was requested",
                          stream, slot_block(slot), packet + 1, loose_count[base + packet], loose_rows[base + packet][23:0]));
+        end
+        if (later) begin
+          break;
         end
       end
     end
@@ -820,6 +895,13 @@ module gvrx_tb;
         last_activity = core_cycle;
       end
       if (dma_axis_tvalid === 1'b1 && dma_axis_tready) begin
+        if (held_dma_pending && (dma_axis_tdata !== held_dma_data || dma_axis_tkeep !== held_dma_keep ||
+                                 dma_axis_tuser !== held_dma_user || dma_axis_tlast !== held_dma_last)) begin
+          fail($sformatf("the first DMA beat taken after the receive reset (stream %0d line %0d offset %0d) is not the one offered at the reset (stream %0d line %0d offset %0d)",
+                         dma_axis_tuser[4:0], dma_axis_tuser[20:5], dma_axis_tuser[36:21], held_dma_user[4:0],
+                         held_dma_user[20:5], held_dma_user[36:21]));
+        end
+        held_dma_pending = 1'b0;
         if (trace) begin
           $display("dma %0d: stream %0d line %0d offset %0d tkeep %08h tlast %0d start %0d line end %0d frame end %0d",
                    core_cycle, dma_axis_tuser[4:0], dma_axis_tuser[20:5], dma_axis_tuser[36:21], dma_axis_tkeep,
@@ -828,6 +910,12 @@ module gvrx_tb;
         check_beat(dma_axis_tdata, dma_axis_tkeep, dma_axis_tuser, dma_axis_tlast);
       end
       if (resend_valid === 1'b1 && resend_ready) begin
+        if (held_resend_pending && resend_data !== held_resend_data) begin
+          fail($sformatf("the first resend request taken after the receive reset (stream %0d packets %0d..%0d) is not the one offered at the reset (stream %0d packets %0d..%0d)",
+                         resend_data[52:48], resend_data[23:0], resend_data[47:24], held_resend_data[52:48],
+                         held_resend_data[23:0], held_resend_data[47:24]));
+        end
+        held_resend_pending = 1'b0;
         if (trace) begin
           $display("resend %0d: stream %0d block %0d packets %0d..%0d", core_cycle, resend_data[52:48],
                    resend_data[79:64], resend_data[23:0], resend_data[47:24]);
@@ -945,6 +1033,15 @@ module gvrx_tb;
           which = int'(arg);
           tail = int'(data[15:8]);
           tready_mode = READY_LOW;
+          if (which == 1) begin
+            held_dma_pending = dma_axis_tvalid === 1'b1;
+            held_dma_data = dma_axis_tdata;
+            held_dma_keep = dma_axis_tkeep;
+            held_dma_user = dma_axis_tuser;
+            held_dma_last = dma_axis_tlast;
+            held_resend_pending = resend_valid === 1'b1;
+            held_resend_data = resend_data;
+          end
           if ((which & 1) != 0) begin
             rx_rst_n <= 1'b0;
           end
@@ -964,6 +1061,11 @@ module gvrx_tb;
           end
 
           // release, with ready high and the next record in the first cycle after
+          if ((which & 2) != 0) begin
+            release_record = index;
+            dma_first_pending = 1'b1;
+            resend_first_pending = 1'b1;
+          end
           drive_idle();
           rx_rst_n <= 1'b1;
           core_rst_n <= 1'b1;
