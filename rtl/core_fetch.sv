@@ -6,11 +6,12 @@ module core_fetch
   input  logic                clk,
   input  logic                rst,
 
-  // payload FIFO read port
+  // payload FIFO read port, and its clear by a receive-side reset
   output logic                rd_en,
   output logic                rd_high,
   input  half_t               rd_data,
   input  logic [2:0]          rd_avail,
+  input  logic                fifo_clear,
 
   // unpack
   output beat_cmd_t           beat_cmd,
@@ -19,6 +20,12 @@ module core_fetch
   // dma_out
   output logic                burst_valid,
   output burst_t              burst,
+  output logic                burst_open,
+  output logic                burst_amend,
+  output logic [STREAM_W-1:0] open_stream,
+  output logic                open_group,
+  output logic [3:0]          open_words,
+  input  logic                record_free,
   input  logic                credit_valid,
   input  logic [STREAM_W-1:0] credit_stream,
   input  logic [3:0]          credit_count,
@@ -86,6 +93,13 @@ module core_fetch
   localparam logic [1:0] TAIL_NONE    = 2'd0;
   localparam logic [1:0] TAIL_RESIDUE = 2'd1;
   localparam logic [1:0] TAIL_HOLE    = 2'd2;
+
+  // Places in dma_out's burst queue. A group makes one record from its halves, when it is opened or else
+  // when it is full, and spans at least four halves. The seven halves from a new entry back to the one
+  // that can still open a group therefore touch at most three groups; one more place covers the head
+  // pixel that a resent packet adds after its end.
+  localparam int RECORDS        = 16;
+  localparam int RECORD_RESERVE = 4;
 
   // pixel size in bits
   function automatic logic [3:0] pixel_bits(input logic [2:0] code);
@@ -210,8 +224,11 @@ module core_fetch
   logic                tag1_high;
   logic                tag2_valid;
   logic                tag2_high;
+  logic                tag3_valid;
+  logic                tag3_high;
   logic                pop_q1;
-  logic                pop_q2;
+  logic                half_live;
+  logic                clear_seen;
   logic                issue_low;
   logic                running;
   logic                avail_ok;
@@ -240,6 +257,7 @@ module core_fetch
   logic [1:0]          desc_type;
   logic [BLOCK_W-1:0]  desc_block;
   logic [ID_W-1:0]     desc_id;
+  logic [PAYLOAD_W-1:0] desc_bytes;
   logic [2:0]          cmd_opcode;
   logic [STREAM_W-1:0] cmd_stream;
   logic                entry_start;
@@ -424,6 +442,22 @@ module core_fetch
   logic                f3_w2_start;
   logic                f3_done0;
   logic                f3_done1;
+  logic                f3_run;
+  logic                f3_done_group;
+  logic                f3_done_record;
+  logic                done_opened;
+
+  // bursts opened ahead of their last word, and the places left in dma_out's queue
+  logic [PAYLOAD_W-1:0] pkt_left;
+  logic [PAYLOAD_W-1:0] fill_bytes;
+  logic                group_started;
+  logic                open_now;
+  logic                open_due;
+  logic                due_group;
+  logic [1:0]          group_opened;
+  logic [4:0]          record_places;
+  logic                record_ok;
+  logic                record_room;
 
   // close of the open group
   logic                close_cur;
@@ -476,15 +510,18 @@ module core_fetch
 
   // Read issue
 
-  // A half starts at most one word, plus one at a line end and one for the first word of a packet that
-  // starts inside a word. Slots are reserved for the halves in F1 to F3 and both halves of the next entry.
-  // These five halves hold at most 80 pixels and so at most eol_budget line ends; the position is taken a
-  // cycle back, which widens the window to 96 pixels.
+  // A read reaches planning three cycles after its issue: the FIFO registers the request (tag1), the macro
+  // reads (tag2), and the half is registered (tag3, planned in F2). A half starts at most one word, plus one
+  // at a line end and one for the first word of a packet that starts inside a word. Slots are reserved for
+  // the halves in tag1 to tag3 and F3 and both halves of the next entry. These six halves hold at most 96
+  // pixels and so at most eol_budget line ends; the position is taken a cycle back, which widens the window
+  // to 112 pixels.
   always_ff @(posedge clk) begin
-    near_eol <= cur_rem <= 16'd96;
+    near_eol <= cur_rem <= 16'd112;
   end
   assign lazy_next = pkt_lazy | !running;
-  assign reserve_idle = 5'd2 + 5'(tag1_valid) + 5'(tag2_valid) + (near_eol ? 5'(eol_budget) : 5'd0) + 5'(lazy_next);
+  assign reserve_idle = 5'd2 + 5'(tag1_valid) + 5'(tag2_valid) + 5'(tag3_valid) + (near_eol ? 5'(eol_budget) : 5'd0)
+                      + 5'(lazy_next);
   assign free_next = loading ? load_free
                    : free_w + $signed({2'b00, active_credit}) - $signed({2'b00, f3_take}) - $signed({2'b00, slow_take});
 
@@ -512,48 +549,55 @@ module core_fetch
     end
   end
 
-  // line ends that 80 pixels can hold
+  // line ends that 96 pixels can hold
   always_ff @(posedge clk) begin
-    if (image.width >= 16'd80) begin
+    if (image.width >= 16'd96) begin
       eol_budget <= 3'd1;
-    end else if (image.width >= 16'd40) begin
+    end else if (image.width >= 16'd48) begin
       eol_budget <= 3'd2;
-    end else if (image.width >= 16'd27) begin
+    end else if (image.width >= 16'd32) begin
       eol_budget <= 3'd3;
-    end else if (image.width >= 16'd20) begin
+    end else if (image.width >= 16'd24) begin
       eol_budget <= 3'd4;
-    end else begin
+    end else if (image.width >= 16'd20) begin
       eol_budget <= 3'd5;
+    end else begin
+      eol_budget <= 3'd6;
     end
   end
 
-  // rd_avail is taken to lag a pop by up to two cycles
-  assign avail_ok = 3'(rd_avail) > 3'(pop_q1) + 3'(pop_q2);
+  // rd_avail counts the pops of high halves issued up to two cycles back
+  assign avail_ok = 3'(rd_avail) > 3'(pop_q1);
 
-  // the high half always follows its low half, unless a hold drops the low half
-  assign issue_low = running & !high_next & avail_ok & credit_ok;
-  assign rd_en = high_next | issue_low;
+  // The high half always follows its low half. A hold in F2 drops the low half in tag1 and stops its high
+  // half, so that the entry stays in the FIFO; a receive-side reset drops every half in flight.
+  assign issue_low = running & !high_next & avail_ok & credit_ok & record_ok & !fifo_clear;
+  assign rd_en = high_next & !slow_trigger & !fifo_clear | issue_low;
   assign rd_high = high_next;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | fifo_clear) begin
       high_next <= 1'b0;
       tag1_valid <= 1'b0;
       tag1_high <= 1'b0;
       tag2_valid <= 1'b0;
       tag2_high <= 1'b0;
+      tag3_valid <= 1'b0;
+      tag3_high <= 1'b0;
       pop_q1 <= 1'b0;
-      pop_q2 <= 1'b0;
     end else begin
       high_next <= issue_low & !slow_trigger;
       tag1_valid <= rd_en & !(slow_trigger & !rd_high);
       tag1_high <= rd_high;
-      tag2_valid <= tag1_valid;
+      tag2_valid <= tag1_valid & !(slow_trigger & !tag1_high);
       tag2_high <= tag1_high;
+      tag3_valid <= tag2_valid;
+      tag3_high <= tag2_high;
       pop_q1 <= rd_en & rd_high;
-      pop_q2 <= pop_q1;
     end
   end
+
+  assign half_live = tag3_valid & !fifo_clear;
 
   // Entry decode
 
@@ -572,11 +616,12 @@ module core_fetch
     desc_type = descriptor.packet_type;
     desc_block = descriptor.block_id;
     desc_id = descriptor.packet_id[ID_W-1:0];
+    desc_bytes = descriptor.payload_bytes;
     cmd_opcode = command.opcode;
     cmd_stream = command.stream;
   end
 
-  assign entry_start = tag2_valid & !tag2_high & (is_desc | is_cmd);
+  assign entry_start = half_live & !tag3_high & (is_desc | is_cmd);
   assign entry_stream = is_cmd ? cmd_stream : desc_stream;
   assign entry_on = enabled[entry_stream];
 
@@ -616,10 +661,10 @@ module core_fetch
 
   // Close the group of a resent or cut packet as soon as nothing is in flight, rather than at the next entry,
   // so that its last words do not wait for more traffic.
-  assign idle_trigger = (post_head | post_close) & running & !rd_en & !tag1_valid & !tag2_valid;
+  assign idle_trigger = (post_head | post_close) & running & !rd_en & !tag1_valid & !tag2_valid & !tag3_valid;
   assign hold = slow_trigger | idle_trigger;
 
-  assign payload_half = tag2_valid & is_payload & pkt_open;
+  assign payload_half = half_live & is_payload & pkt_open;
   assign packet_end = payload_half & rd_data.side.eop;
   assign end_good = !rd_data.side.bad & rd_data.side.count != 5'd0;
   assign good_end = packet_end & !pkt_skip & end_good;
@@ -684,7 +729,7 @@ module core_fetch
 
   assign current = todo & (~todo + PHASES'(1));
   assign do_head = current[DO_HEAD] & (cur_r == 4'd0 | wopen | free_w > 6'sd0);
-  assign do_post_close = current[DO_POST_CLOSE];
+  assign do_post_close = current[DO_POST_CLOSE] & record_room;
   assign do_park = current[DO_PARK] & !f3_valid & !tail_wait;
   assign leaving = do_park & cap_switch & active_valid;
   assign do_load = current[DO_LOAD] & (!cap_switch | entry_ready & !tail_wait & !store_req);
@@ -692,13 +737,13 @@ module core_fetch
   assign do_check = current[DO_CHECK] & tracker_room;
   assign check = do_check & (cap_class == ENTRY_PAYLOAD | cap_class == ENTRY_LEADER | cap_class == ENTRY_TRAILER);
   assign do_restore = current[DO_RESTORE];
-  assign do_close = current[DO_CLOSE] & rebuild == 2'd0;
-  assign do_frame_end = current[DO_FRAME_END];
+  assign do_close = current[DO_CLOSE] & rebuild == 2'd0 & record_room;
+  assign do_frame_end = current[DO_FRAME_END] & record_room;
   assign do_apply = current[DO_APPLY] & !tail_wait;
   // a packet that continues in order sets up in the verdict cycle
   assign setup_now = current[DO_VERDICT] & verdict_run & !verdict_jump & !tail_wait;
   assign do_setup = current[DO_SETUP] & !tail_wait & (!verdict_placed | placed_ready) | setup_now;
-  assign setup_run = do_setup & !(verdict_placed & placed_overflow);
+  assign setup_run = do_setup & !(verdict_placed & placed_overflow) & !clear_seen & !fifo_clear;
   assign setup_restore = setup_run & !verdict_placed & wopen & !in_acc;
   assign close_now = do_close | do_post_close;
 
@@ -918,7 +963,7 @@ module core_fetch
         cur_ok <= end_good & keeps_position;
         resid_ok <= end_good & keeps_position;
       end
-      if (truncate_now | loading) begin
+      if (truncate_now | loading | fifo_clear) begin
         cur_ok <= 1'b0;
         resid_ok <= 1'b0;
       end
@@ -1086,6 +1131,24 @@ module core_fetch
       if (do_post_close) begin
         post_close <= 1'b0;
       end
+
+      // end the packet in flight as cut when the FIFO is cleared under it
+      if (fifo_clear & pkt_open & !pkt_skip) begin
+        pkt_open <= 1'b0;
+        post_close <= 1'b1;
+      end
+    end
+  end
+
+  // A packet whose descriptor is still being handled when the FIFO is cleared has lost its payload, so it
+  // is set up as skipped.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_seen <= 1'b0;
+    end else if (fifo_clear & !running) begin
+      clear_seen <= 1'b1;
+    end else if (running | do_setup) begin
+      clear_seen <= 1'b0;
     end
   end
 
@@ -1252,8 +1315,10 @@ module core_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       f3_valid <= 1'b0;
+      f3_run <= 1'b0;
     end else begin
       f3_valid <= plan_fire;
+      f3_run <= plan_run;
     end
   end
 
@@ -1321,12 +1386,114 @@ module core_fetch
     end
   end
 
+  // Open the burst of the group being planned once the rest of the packet is sure to fill it, so that
+  // dma_out drains its words as they are written rather than after the eighth is planned. The check is
+  // made after each planned half, and on the descriptor of a packet that continues the stream without a
+  // hold, so that a group begun by the packet before opens before its next words. A group that is opened
+  // never waits for another packet, so dma_out never waits on a stream that has left. A cut packet can
+  // still end it early, and its close then goes out as an amend.
+  assign f3_done_group = f3_done0 ? f3_slot[3] : f3_slot1[3];
+  assign f3_done_record = (f3_done0 | f3_done1) & !group_opened[f3_done_group]
+                        & !(open_due & due_group == f3_done_group);
+
+  // payload bytes of the packet not yet planned
+  always_ff @(posedge clk) begin
+    if (entry_start) begin
+      pkt_left <= desc_bytes;
+    end else if (plan_run) begin
+      pkt_left <= pkt_left - PAYLOAD_W'(rd_data.side.count);
+    end
+  end
+
+  // 128 more pixels complete any group
+  assign fill_bytes = PAYLOAD_W'({image_size, 4'b0000});
+  assign group_started = slot[2:0] != 3'd0 | wopen;
+  assign open_now = (f3_run & pkt_left >= fill_bytes | fast & desc_bytes >= fill_bytes) & group_started
+                  & !group_opened[slot[3]] & !(open_due & due_group == slot[3]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_due <= 1'b0;
+    end else begin
+      open_due <= open_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    due_group <= slot[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | loading) begin
+      group_opened <= '0;
+    end else begin
+      if (open_due) begin
+        group_opened[due_group] <= 1'b1;
+      end
+      if (f3_done0 | f3_done1) begin
+        group_opened[f3_done_group] <= 1'b0;
+      end
+      if (close_now) begin
+        group_opened[slot[3]] <= 1'b0;
+      end
+    end
+  end
+
+  // Tell dma_out how many words of the last opened group exist, so that it knows a word is not the last
+  // of its burst while the next is still on its way. The count holds once the group is full or closed.
+  always_ff @(posedge clk) begin
+    if (open_due) begin
+      open_stream <= active_stream;
+      open_group <= due_group;
+    end
+  end
+
+  assign done_opened = (f3_done0 | f3_done1) & (open_due ? due_group == f3_done_group : group_opened[f3_done_group]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_words <= '0;
+    end else if (done_opened) begin
+      open_words <= 4'd8;
+    end else if (open_due) begin
+      open_words <= '0;
+    end else if (active_stream == open_stream & slot[3] == open_group & group_opened[open_group]) begin
+      open_words <= 4'(slot[2:0]) + 4'(wopen);
+    end
+  end
+
+  // A stream leaves only between packets, when no group of it is open.
+  opened_on_leave : assert property (@(posedge clk) disable iff (rst) !(leaving & |group_opened));
+
+  // Count the free places in dma_out's queue. A read needs places for the records that the halves in
+  // flight can make, and a close or a frame end waits for one place.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_places <= 5'(RECORDS);
+    end else begin
+      record_places <= record_places - 5'(burst_valid) + 5'(record_free);
+    end
+  end
+
+  assign record_ok = record_places >= 5'(burst_valid) + 5'(RECORD_RESERVE);
+  assign record_room = record_places > 5'(burst_valid) + 5'(open_due) + 5'(f3_done_record);
+
+  // At most one record leaves in a cycle, and never without a place.
+  record_single : assert property (@(posedge clk) disable iff (rst)
+    3'(f3_done_record) + 3'(close_now & close_words != 4'd0) + 3'(do_frame_end) + 3'(open_due) <= 3'd1);
+  record_place : assert property (@(posedge clk) disable iff (rst) !(burst_valid & record_places == '0));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       burst_valid <= 1'b0;
     end else begin
-      burst_valid <= f3_done0 | f3_done1 | close_now & close_words != 4'd0 | do_frame_end;
+      burst_valid <= f3_done_record | close_now & close_words != 4'd0 | do_frame_end | open_due;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    burst_open <= open_due;
+    burst_amend <= close_now & group_opened[slot[3]];
   end
 
   always_ff @(posedge clk) begin
@@ -1348,6 +1515,10 @@ module core_fetch
       burst.words <= 4'd0;
       burst.group <= slot[3];
       burst.last_pixels <= 5'd0;
+    end else if (open_due) begin
+      burst.words <= 4'd8;
+      burst.group <= due_group;
+      burst.last_pixels <= 5'd16;
     end else begin
       burst.words <= close_words;
       burst.group <= slot[3];
@@ -1374,6 +1545,8 @@ module core_fetch
     .width            (image.width),
     .payload_bytes    (image.payload_bytes),
     .room             (tracker_room),
+    .packet_done      (packet_end | packet_cut | fifo_clear & pkt_open),
+    .packet_good      (packet_end & end_good),
     .verdict_run      (verdict_run),
     .verdict_placed   (verdict_placed),
     .verdict_resent   (verdict_resent),

@@ -6,9 +6,19 @@ module dma_out
   input  logic                 clk,
   input  logic                 rst,
 
-  // bursts from core_fetch, in order
+  // bursts from core_fetch, in order; an opened burst has 8 words unless an amend follows it
   input  logic                 burst_valid,
   input  burst_t               burst,
+  input  logic                 burst_open,
+  input  logic                 burst_amend,
+
+  // words known to exist in the group that core_fetch opened last
+  input  logic [STREAM_W-1:0]  open_stream,
+  input  logic                 open_group,
+  input  logic [3:0]           open_words,
+
+  // one burst record place freed, returned to core_fetch
+  output logic                 record_free,
 
   // slot credits to core_fetch
   output logic                 credit_valid,
@@ -35,9 +45,9 @@ module dma_out
   input  logic                 dma_axis_tready
 );
 
-  // Bursts waiting to drain. Bursts arrive without back-pressure, and every stream can
-  // have both of its groups waiting while tready is low, so the queue holds 64.
-  localparam int RECORDS  = 2 * STREAMS;
+  // Bursts waiting to drain. core_fetch counts the free places and reads the FIFO only
+  // while the records that its reads in flight can make still fit.
+  localparam int RECORDS  = 16;
   localparam int RECORD_W = $clog2(RECORDS);
 
   // A beat is counted from its read request to its handshake: one request, three read
@@ -62,6 +72,8 @@ module dma_out
 
   // one queued burst; the offset of a burst is a multiple of 16 and is kept in words
   typedef struct packed {
+    logic                open;
+    logic                amend;
     logic                frame_end;
     logic [15:0]         width;
     logic [11:0]         offset;
@@ -107,6 +119,13 @@ module dma_out
   logic                next_load;
   record_t             next_record;
   logic                next_take;
+  logic                next_amend;
+  logic                cur_open;
+  logic                known_next;
+  logic [3:0]          cur_known;
+  logic                later_record;
+  logic [7:0]          landed_now;
+  logic [3:0]          amend_last_index;
 
   logic                cur_active;
   logic [STREAM_W-1:0] cur_stream;
@@ -168,6 +187,8 @@ module dma_out
   logic [2:0]          tokens;
 
   // Queue the bursts
+  assign incoming.open        = burst_open;
+  assign incoming.amend       = burst_amend;
   assign incoming.frame_end   = burst.frame_end;
   assign incoming.width       = burst.width;
   assign incoming.offset      = burst.offset[15:4];
@@ -202,9 +223,22 @@ module dma_out
     end
   end
 
-  // A burst beyond two a stream means that its slots were planned without credits
+  // A record that finds the queue full was made without a free place
   queue_room : assert property (@(posedge clk) disable iff (rst)
     !(record_push && record_count == (RECORD_W+1)'(RECORDS)));
+
+  // An amend follows its opened burst directly
+  amend_open : assert property (@(posedge clk) disable iff (rst)
+    !(next_valid && next_record.amend && !cur_open));
+
+  // Return a place as a record leaves the queue, or passes it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_free <= 1'b0;
+    end else begin
+      record_free <= record_pop || record_pass;
+    end
+  end
 
   // Mark final writes, and clear a slot once its read is requested; a slot is {stream, slot}
   assign first_id   = {written_addr[0], 1'b0};
@@ -234,7 +268,7 @@ module dma_out
   end
 
   // Stage the next burst; an empty queue passes a new burst straight through
-  assign next_load  = !next_valid || next_take;
+  assign next_load  = !next_valid || next_take || next_amend;
   assign record_pop = next_load && record_count != '0;
   assign record_pass = !next_valid && record_count == '0 && burst_valid;
 
@@ -291,23 +325,39 @@ module dma_out
     end
   end
 
-  // Issue a beat when its word is written and the output side has room for it
+  // Issue a beat in the cycle its word is written, or later, when the output side has room
+  // for it. A word of an opened burst goes only once core_fetch has planned the next word,
+  // or a later record has come, or it is the eighth, because only then is it known not to
+  // end a burst that an amend cuts short.
   assign retire        = out_full && (!dma_axis_tvalid || dma_axis_tready);
   assign room          = tokens < 3'(TOKENS);
   assign request_taken = request_valid && (!request_read || read_grant);
-  assign issue         = cur_active && (!is_word || cur_flags[cur_index[2:0]])
-                       && (!request_valid || request_taken) && room;
-  assign next_take     = next_valid && (!cur_active || (issue && last_beat));
+  assign landed_now    = landed(written_valid, first_id, second_id, cur_stream, cur_group);
+  assign cur_known     = (open_stream == cur_stream && open_group == cur_group) ? open_words : 4'd0;
+  assign later_record  = next_valid ? !next_record.amend : burst_valid && !burst_amend;
+  assign known_next    = !cur_open || cur_index[2:0] == 3'd7 || cur_known > cur_index + 4'd1 || later_record;
+  assign next_amend    = next_valid && next_record.amend && cur_open;
+  assign issue         = cur_active && (!is_word || cur_flags[cur_index[2:0]] || landed_now[cur_index[2:0]])
+                       && known_next && !next_amend && (!request_valid || request_taken) && room;
+  assign next_take     = next_valid && !next_record.amend && (!cur_active || (issue && last_beat));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_active <= 1'b0;
+      cur_open   <= 1'b0;
     end else if (next_take) begin
       cur_active <= 1'b1;
+      cur_open   <= next_record.open;
     end else if (issue && last_beat) begin
       cur_active <= 1'b0;
+      cur_open   <= 1'b0;
+    end else if (next_amend) begin
+      cur_open   <= 1'b0;
     end
   end
+
+  // the beat that ends an amended burst
+  assign amend_last_index = next_record.frame_end ? next_record.words : next_record.words - 1'b1;
 
   always_ff @(posedge clk) begin
     if (next_take) begin
@@ -335,7 +385,16 @@ module dma_out
         last_beat      <= next_record.words == 4'd1;
       end
     end else begin
-      cur_flags <= cur_flags | landed(written_valid, first_id, second_id, cur_stream, cur_group);
+      cur_flags <= cur_flags | landed_now;
+      if (next_amend) begin
+        cur_words       <= next_record.words;
+        cur_last_pixels <= next_record.last_pixels;
+        cur_frame_end   <= next_record.frame_end;
+        cur_last_index  <= amend_last_index;
+        is_word         <= cur_index < next_record.words;
+        last_word       <= cur_index == next_record.words - 1'b1;
+        last_beat       <= cur_index == amend_last_index;
+      end
       if (issue) begin
         cur_index <= step_index;
         is_word   <= step_index < cur_words;

@@ -57,6 +57,12 @@ module gvrx
 
   logic                burst_valid;
   burst_t              burst;
+  logic                burst_open;
+  logic                burst_amend;
+  logic [STREAM_W-1:0] open_stream;
+  logic                open_group;
+  logic [3:0]          open_words;
+  logic                record_free;
   logic                credit_valid;
   logic [STREAM_W-1:0] credit_stream;
   logic [3:0]          credit_count;
@@ -173,10 +179,17 @@ module gvrx
     .rd_high       (fifo_rd_high),
     .rd_data       (fifo_rd_data),
     .rd_avail      (fifo_rd_avail),
+    .fifo_clear    (core_peer_rst),
     .beat_cmd      (beat_cmd),
     .tail          (tail),
     .burst_valid   (burst_valid),
     .burst         (burst),
+    .burst_open    (burst_open),
+    .burst_amend   (burst_amend),
+    .open_stream   (open_stream),
+    .open_group    (open_group),
+    .open_words    (open_words),
+    .record_free   (record_free),
     .credit_valid  (credit_valid),
     .credit_stream (credit_stream),
     .credit_count  (credit_count),
@@ -254,6 +267,12 @@ module gvrx
     .rst             (core_rst),
     .burst_valid     (burst_valid),
     .burst           (burst),
+    .burst_open      (burst_open),
+    .burst_amend     (burst_amend),
+    .open_stream     (open_stream),
+    .open_group      (open_group),
+    .open_words      (open_words),
+    .record_free     (record_free),
     .credit_valid    (credit_valid),
     .credit_stream   (credit_stream),
     .credit_count    (credit_count),

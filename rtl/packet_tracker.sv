@@ -22,6 +22,10 @@ module packet_tracker
   input  logic [PAYLOAD_W-1:0] payload_bytes,
   output logic                 room,
 
+  // end of the payload packet last checked, clean or not
+  input  logic                 packet_done,
+  input  logic                 packet_good,
+
   // verdict from the cycle after check until the next check; a payload packet applies it at a good end
   output logic                 verdict_run,
   output logic                 verdict_placed,
@@ -79,6 +83,10 @@ module packet_tracker
   logic [1:0]          count_after_pop;
   logic                pop;
   logic                push;
+  logic                hold_request;
+  logic                held_valid;
+  request_t            held;
+  request_t            entering;
 
   // classify
   assign frame_open = state_expected != '0;
@@ -152,19 +160,42 @@ module packet_tracker
     .overflow      (place_overflow)
   );
 
-  // A gap is requested at once; an out-of-order copy asks again from the start of the hole, because the
-  // packets before it in the hole may have been lost a second time.
+  // A gap that opens the hole is requested; an out-of-order copy asks again from the start of the hole,
+  // because the packets before it in the hole may have been lost a second time. A second gap while a hole
+  // is open is not requested, since the record could not take its resent packets.
   assign request.block = check_block;
   assign request.stream = check_stream;
-  assign request.first = gap | trailer_gap ? state_expected : state_first;
+  assign request.first = opens ? state_expected : state_first;
   assign request.last = out_of_order ? check_id : id_before;
 
-  assign push = check & (gap | trailer_gap | out_of_order);
+  // A payload packet's request waits for its clean end, as its other updates do; a cut or bad packet
+  // requests nothing, and the next packet finds the gap again. A trailer's gap is requested at once.
+  assign hold_request = check & is_payload & (opens | out_of_order);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (hold_request) begin
+      held_valid <= 1'b1;
+    end else if (packet_done) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_request) begin
+      held <= request;
+    end
+  end
+
+  assign push = check & trailer_gap & opens | held_valid & packet_done & packet_good;
+  assign entering = held_valid & packet_done ? held : request;
   assign pop = resend_valid & resend_ready;
   assign count_after_pop = count - 2'(pop);
 
-  // a check needs one free place
-  assign room = count < 2'(DEPTH);
+  // A check needs a free place for itself and for a request still held. A trailer is checked only after
+  // the packet before it has ended, so its request never meets a held one.
+  assign room = count + 2'(held_valid) < 2'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,12 +208,12 @@ module packet_tracker
   // two places, the head drives the port
   always_ff @(posedge clk) begin
     if (push & count_after_pop == 2'd0) begin
-      head <= request;
+      head <= entering;
     end else if (pop) begin
       head <= second;
     end
     if (push & count_after_pop == 2'd1) begin
-      second <= request;
+      second <= entering;
     end
   end
 

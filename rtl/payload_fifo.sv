@@ -87,8 +87,25 @@ module payload_fifo
 
   // Read side
 
+  // Register the read request, so that the macro's read enable and address both come from registers. The
+  // pointer moves with the registered high half, so rd_avail trails a pop by one more cycle. The write side
+  // sees the pop through its synchronizer, far later than the macro reads the entry in the next cycle.
+  logic read_issue;
+  logic read_high;
+
   assign rd_clear = rd_rst | rd_peer_rst;
-  assign rd_pop = rd_en & rd_high;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      read_issue <= 1'b0;
+      read_high <= 1'b0;
+    end else begin
+      read_issue <= rd_en;
+      read_high <= rd_en & rd_high;
+    end
+  end
+
+  assign rd_pop = read_issue & read_high;
   assign rd_binary_next = rd_binary + POINTER_W'(rd_pop);
 
   gvrx_sync #(
@@ -126,7 +143,7 @@ module payload_fifo
       .wr_addr (wr_binary[FIFO_ADDR_W-1:0]),
       .wr_data (wr_entry[m*WORD_W +: WORD_W]),
       .rd_clk  (rd_clk),
-      .rd_en   (rd_en),
+      .rd_en   (read_issue),
       .rd_addr (rd_binary[FIFO_ADDR_W-1:0]),
       .rd_data (read_word[m*WORD_W +: WORD_W])
     );
@@ -135,14 +152,14 @@ module payload_fifo
   // Register both halves as they leave the macros, then pick one
   half_t low_half;
   half_t high_half;
-  logic  high_issued;
+  logic  high_read;
   logic  high_selected;
 
   always_ff @(posedge rd_clk) begin
     low_half <= read_word[0 +: HALF_MACROS*WORD_W];
     high_half <= read_word[HALF_MACROS*WORD_W +: HALF_MACROS*WORD_W];
-    high_issued <= rd_high;
-    high_selected <= high_issued;
+    high_read <= read_high;
+    high_selected <= high_read;
   end
 
   assign rd_data = high_selected ? high_half : low_half;

@@ -21,8 +21,8 @@ module place_divider
 
   localparam int PRODUCT_W = ID_W + PAYLOAD_W;
   localparam int PIXEL_W = PRODUCT_W + 2;
-  localparam int PIXEL_STEPS = 4;
-  localparam int LINE_STEPS = 1;
+  localparam int PIXEL_STEPS = 8;
+  localparam int LINE_STEPS = 2;
 
   typedef enum logic [2:0] {
     IDLE,
