@@ -46,12 +46,12 @@ Bench runs are named by their ``+test=`` value.
        flight as cut.
      - ``reset_rx``, with a check that a valid beat stays stable until taken
    * - DR-5
-     - A resent packet waits 16 cycles for the divider in a skid buffer after the FIFO read, which makes 25 cycles
-       from read to line-buffer write.
+     - A resent packet waits about 23 cycles for the divider in a skid buffer after the FIFO read, which makes 34
+       cycles from read to line-buffer write (11 + 23) against 12.
      - serious
      - The read holds after the descriptor until the packet is placed, and the payload waits in the FIFO. No skid
        buffer.
-     - Latency check on every beat in the bench, latency script
+     - Latency script, not yet written. The bench does not check this latency.
    * - DR-6
      - Gate simulation starts the context macro from all ones, so stream 0 reads as an open hole and requests packets
        that were never lost.
@@ -69,8 +69,9 @@ Bench runs are named by their ``+test=`` value.
      - The lane rule picks 17 lanes at 47,000 cells, and lane 17 never gets a pixel. At 52,000 it picks 12, and a
        Mono8 half leaves 32 bits that the residue cannot hold.
      - serious
-     - 16 lanes are built. Fewer need a reviewed gearbox first, and a smaller count only corrects the planned size.
-     - First synthesis, cell count per unit in its run record
+     - 16 lanes are built. The first synthesis gives about 75,000 cells, but ``unpack`` is about 3,800 of them, so
+       lowering ``LANES`` would save little and a gearbox would widen the residue loop. ``LANES`` stays 16.
+     - First synthesis, cell count per unit (figures in the specification, Sizes and margins)
    * - DR-9
      - An outline sized from synthesized cells reaches 59 to 63% once scan and repair are added, with the east half
        near 80%.
@@ -93,15 +94,17 @@ Bench runs are named by their ``+test=`` value.
      - Mono8, width 1,000, 1,464-byte packets. One half completes the word with pixels 3,976 to 3,991 and the
        line-end word 3,992 to 3,999, both in one bank.
      - serious
-     - The line-end word waits in a holding register and is written beside the next line's first word.
+     - Words of a stream alternate banks by slot, so the line-end word takes the next slot in the other bank and
+       both words are written in one cycle.
      - ``widths``
    * - DR-13
      - The peak run at 1.6 ns overflows the FIFO after about 8 frames, so the cut packets depend on the
        synchronizers and nothing can be checked. The figure is at most 15.57, not 16.
      - serious
-     - Bursts of about six frames below FIFO full, then a gap. The figure counts the cycles with data in the FIFO and
-       is expected at P / (2 + 2 ceil(P/32)).
-     - ``peak`` and its ``FIGURE pixels_per_cycle``
+     - Bursts of about six frames below FIFO full, then a gap. The goal counts the cycles with data in the FIFO, and
+       the bound is P / (2 + 2 ceil(P/32)), 15.57.
+     - ``peak`` and its ``FIGURE pixels_per_cycle``. Open: the run gives 14.69 from the first receive beat of a burst
+       to its last pixel, a window that includes about 34 cycles of latency a burst.
    * - SR-1
      - Mono8, 132-pixel lines and a 272-byte packet need 19 words and a partial one, more than two bursts, before
        another stream follows.
@@ -128,15 +131,16 @@ Bench runs are named by their ``+test=`` value.
    * - SR-5
      - ``scan_en`` changes while ``scan_clk`` is high, and the scan leg of a controller glitches.
      - serious
-     - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each change. A timing check of
-       ``scan_en`` to every SE pin without case analysis is open until the flow has one.
+     - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each ``scan_en`` and ``scan_mode``
+       change, and holds ``scan_en`` low for at least six fast periods in capture. A timing check of ``scan_en`` to
+       every SE pin without case analysis is open until the flow has one.
      - Controller simulation, integration notes
    * - SR-6
      - The credit loop may not sustain one word a cycle at Mono8.
      - moderate
-     - Recomputed: about 9 slots in the loop and 6 reserved for reads in flight, 15 of 16, so the expected rate is
-       the descriptor limit, 15.57 pixels a cycle, against the goal of 15.2.
-     - ``peak``
+     - Credits return when a word is read from the line buffer, a burst is opened as soon as its packet is sure to
+       fill it, and ``dma_out`` can read a word in the cycle it is written, so a slot is held for about nine cycles.
+     - ``peak`` (goal open, see DR-13)
 
 The models added findings of their own, each with a rule and a test. They are listed in *GVRX specification*,
 Verification.

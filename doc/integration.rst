@@ -66,8 +66,13 @@ Both resets are active low and asynchronous at the pins, and are synchronized in
 least 40 ns with both clocks running. This clears the synchronizers and the FIFO pointers on both sides with about four
 times the margin the design needs.
 
-* ``rx_rst_n`` alone clears the receive side, the stream map and the payload FIFO. The core side keeps its stream
-  settings and finishes the beats already offered on the DMA and resend ports.
+The clock controllers have no reset. Hold ``scan_mode`` low from power-up, which forces each controller to pass its
+fast clock. Up to three fast edges are lost while a controller settles, so count the 40 ns of the first reset from the
+time both clocks run.
+
+* ``rx_rst_n`` alone clears the receive side, the stream map and the payload FIFO, and the core side ends the packet in
+  flight as cut. The core side keeps its stream settings and finishes the beats already offered on the DMA and resend
+  ports.
 * ``core_rst_n`` alone clears the core side and the FIFO, drops ``dma_axis_tvalid`` and ``resend_valid``, and leaves
   every stream unconfigured until it receives ``OP_STREAM`` again.
 
@@ -103,9 +108,11 @@ synchronizer's first stage. The chains are stitched after placement, so the RTL 
      - two full fast-clock periods after ``scan_en`` falls, then none (capture)
 
 Keep ``core_clk`` and ``rx_clk`` running throughout the test, because each controller counts its capture pulses on its
-fast clock. The scan leg of each controller follows ``scan_en`` directly, so the tester must hold ``scan_clk`` low from
-20 ns before to 40 ns after every ``scan_en`` change. A capture therefore takes one ``scan_en`` fall, at least 40 ns
-for the two pulses, and one ``scan_en`` rise before shifting resumes.
+fast clock. The scan leg of each controller follows ``scan_en`` and ``scan_mode`` directly, so the tester must hold
+``scan_clk`` low from 20 ns before to 40 ns after every ``scan_en`` and ``scan_mode`` change. ``scan_en`` must stay
+low for at least six periods of each fast clock (14.9 ns for ``rx_clk``) so that both capture pulses complete. A
+capture therefore takes one ``scan_en`` fall, at least 40 ns of ``scan_clk`` low, and one ``scan_en`` rise before
+shifting resumes.
 
 The timing of ``scan_en`` to every SE pin, checked without case analysis, is not yet covered by the flow and remains
 open.

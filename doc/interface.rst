@@ -158,8 +158,10 @@ otherwise dropped whole.
      - The destination port must hit the stream map. The UDP checksum is ignored. The GVSP length is the UDP length
        less 8.
    * - GVSP
-     - Packet format 1 is a leader, 2 a trailer and 3 a payload (generic data). Other formats are dropped. The payload
-       of a payload packet is the GVSP length less the header. Leader and trailer payloads are not forwarded.
+     - Packet format 1 is a leader, 2 a trailer and 3 a payload (generic data). Other formats are dropped. The frame
+       must reach the end of the GVSP header. The payload of a payload packet is the GVSP length less the header, and
+       a frame whose GVSP length less the header is 16,384 bytes or more is dropped. Leader and trailer payloads are
+       not forwarded.
 
 .. list-table:: GVSP headers (big-endian)
    :header-rows: 1
@@ -189,15 +191,15 @@ otherwise dropped whole.
 
 A frame with ``rx_axis_tuser`` high on its last beat is bad. A bad payload packet counts as missing and is requested
 again when the next packet of its stream shows the gap. A bad leader, trailer or configuration frame is dropped. A
-payload packet must carry at least 2 bytes.
+payload packet without payload is dropped, and a payload packet must carry at least 2 bytes.
 
 After the trailer, the packet ID of the trailer is taken as one past the last payload packet of the block.
 
 Configuration frames
 ====================
 
-A configuration frame has EtherType 0x88B5. Its payload follows the Ethernet header (and the VLAN tag, if present) and
-is big-endian.
+A configuration frame has EtherType 0x88B5. Its payload follows the Ethernet header (and the VLAN tag, if present),
+is big-endian and must hold at least the 8 bytes below.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +254,9 @@ The registers are written only by configuration frames and cannot be read back.
    * - Stream settings 0 to 31
      - format (3), width (16), payload bytes (14), valid (1)
      - not valid (``core_rst_n``)
-     - Written by ``OP_STREAM`` when its command leaves the FIFO. Also resets the stream's state: no open frame, no
-       hole, next packet ID 1, line 0, offset 0, no residue. Packets of a stream that is not valid are dropped.
+     - Written by ``OP_STREAM`` when its command leaves the FIFO. Also resets the stream's state: no open frame (its
+       payload is dropped until a leader arrives), no hole, line 0, offset 0, no residue. Packets of a stream that is
+       not valid are dropped.
 
 Pixel format codes are 0 Mono8, 1 Mono10p, 2 Mono12p, 3 Mono10Packed and 4 Mono12Packed. Codes 5 to 7 behave as Mono8.
 Bayer formats use the code of the Mono format of the same depth.
@@ -278,7 +281,8 @@ DMA beats
    * - ``tuser[36:21]``
      - Offset of slot 0 within the line, a multiple of 16.
    * - ``tuser[37]``
-     - Frame start: the beat holds line 0, offset 0.
+     - Frame start: set on every word beat at line 0, offset 0. Its valid slots may start above slot 0, and a frame
+       has more than one such beat when a placed or resent packet writes into that word.
    * - ``tuser[38]``
      - Line end: the beat holds the last pixel of its line.
    * - ``tuser[39]``
@@ -287,17 +291,17 @@ DMA beats
      - Last beat of a burst.
 
 A burst is up to 8 beats of one stream in pixel order. A burst ends early at a jump in position (a gap, a resent or
-cut packet) or at the frame end, so its first and last beats may hold fewer than 16 pixels. The frame-end beat is a
-burst of one beat with ``tkeep`` 0, ``tlast`` 1, frame end set, the last line written and offset 0. It follows every
-beat of the frame delivered so far.
+cut packet), at the frame end or at an ``OP_STREAM`` of its stream, so its first and last beats may hold fewer than 16
+pixels. The frame-end beat is a burst of one beat with ``tkeep`` 0, ``tlast`` 1, frame end set, the last line written
+and offset 0, and its ``tdata`` is not defined. It follows every beat of the frame delivered so far.
 
 Within one stream, beats leave in pixel order, except that beats of placed and resent packets leave in arrival order.
 Between streams the order is free. Every pixel of an accepted packet (neither dropped nor cut) is delivered exactly
 once, with these exceptions:
 
 * the pixels of a cut packet are delivered again, with the same values, when its resent copy arrives,
-* the pixels of a second gap, and its two straddling pixels, are not delivered (see Collisions),
-* the pixels of a hole still open when the next leader arrives are not delivered.
+* the pixels of a second gap, and the pixels that straddle its two ends, are not delivered (see Collisions),
+* the pixels of a hole still open when the next leader or an ``OP_STREAM`` of its stream arrives are not delivered.
 
 Resend requests
 ===============
@@ -321,10 +325,17 @@ Resend requests
    * - [127:80]
      - 0
 
-A request is made once per gap, when the packet after the gap has ended cleanly, and in the order the gaps are found.
-A packet that is cut or bad therefore makes no request. An out-of-order resent packet requests the range from the
-hole's first ID to its own. A trailer whose ID is above the expected ID requests the missing tail of the block.
-Requests wait in a four-entry queue until taken. A descriptor that may add a request waits while the queue is full,
+Requests are made in the order in which their packets are found, each once:
+
+* A gap that opens the hole (no hole open) requests [expected, ID - 1] when the packet after the gap has ended cleanly.
+  A packet that is cut or bad therefore makes no request, and the next packet finds the gap again.
+* A trailer whose ID is above the expected ID, with no hole open, requests [expected, ID - 1] at once.
+* An out-of-order resent packet (first < ID <= last) requests [first, ID] when it has ended cleanly, also after the
+  trailer while the hole is open.
+* A gap found while a hole is open, after a payload packet or a trailer, is not requested.
+
+Requests wait in a two-entry queue until taken. A command, or a descriptor that is not the next packet of the active
+stream, waits until the queue has a place for a new request and for a request still waiting for its packet's end,
 which holds the FIFO.
 
 Collisions
@@ -336,38 +347,53 @@ Collisions
 
    * - Requests that meet
      - Outcome
+   * - Accesses to one line-buffer bank in one cycle
+     - A word write goes first, then a restore read (partial-word read-back), then a DMA read.
    * - Line-buffer write and DMA read on one bank
-     - The write goes first and the read waits one cycle. The credits hold the FIFO until the reads have caught up.
-       Every pixel is delivered, and only the rate drops.
+     - The write goes first and the read waits. The credits hold the FIFO until the reads have caught up. Every pixel
+       is delivered, and only the rate drops.
+   * - Restore read and the write of the command before it on one bank
+     - The restore goes first. ``compact`` holds the write for one cycle, in which the restore command would have
+       written and writes nothing. The stream's first use of the restored word comes at least 3 cycles after the
+       restore command.
+   * - Restore read and a DMA read on one bank
+     - The restore goes first and the DMA read waits. The DMA side never reads a parked word, because it drains a word
+       only after its final write.
+   * - Parking a word and restoring it in the next command
+     - No read is issued. The word stays in the accumulator.
    * - Two words of one line end in one half
-     - Both fall in one bank. The line-end word waits one cycle in a holding register and is written beside the next
-       line's first word in the other bank.
-   * - Partial-word read-back and a write on one bank
-     - The write goes first and the read-back waits one cycle. The stream's first use of the word comes at least 3
-       cycles after the read-back command, so one cycle of waiting is absorbed.
-   * - Partial-word read-back and a DMA read on one bank
-     - The read-back goes first and the DMA read waits. The DMA side never reads a parked word, because it drains a
-       word only after its final write.
-   * - Parking a stream's word and reading it back in one cycle
-     - The write goes first and the read-back, one cycle later, returns the parked word.
-   * - Context entry looked up and written in one cycle
-     - The lookup takes the port and the write-back waits one cycle in its buffer. If it belongs to the looked-up
-       stream, the lookup result is replaced by it. A descriptor of the active stream never looks up the table, so the
-       entry seen is always the latest.
+     - They take consecutive slots, lie in opposite banks and are written in the same cycle.
+   * - Final write of a word and its DMA read
+     - The read can be issued in the cycle the write reaches the line buffer and reaches the macro after the write.
+   * - Context write-back and lookup
+     - The write-back wins the port and the lookup waits. A lookup and a write-back of one entry in one cycle return
+       the written entry. A descriptor of the active stream ignores the lookup and uses ``core_fetch``'s registers.
+   * - Slot credit and its stream becoming active or idle in one cycle
+     - The credit is counted in the stream's record.
+   * - Burst record with ``dma_out``'s 16-entry queue short of places
+     - ``core_fetch`` issues a FIFO read only with four free places, and a close or frame-end record waits for one
+       place, so no record is lost and the FIFO holds.
+   * - Opened burst and its amend
+     - The amend follows its opened record directly. The word that the amend makes last is not drained before the
+       amend arrives, so ``tlast`` marks the true last beat.
    * - Configuration command and payload
      - The command enters the FIFO ahead of every later packet, and packets that arrive while it waits are dropped.
        The stream map and the stream settings change in packet order. A packet already in the FIFO is unpacked with
        the old settings.
+   * - ``OP_STREAM`` for a stream with a partial word or burst
+     - The partial word is written as final and the partial burst is drained, without a frame-end beat. The stream
+       then starts from its reset state.
    * - Configuration frames with the queue full
      - The frame is dropped.
    * - Resent packet for a stream with an open hole
      - With the hole's first ID, it is placed and the hole advances or closes. With a later ID inside the hole, it is
-       dropped and the range from the hole's first ID to its own is requested. With any other ID below the expected
-       one, it is a duplicate and dropped. After the trailer, resent packets are still placed while the hole is open.
+       dropped and [first, ID] is requested. With any other ID below the expected one, it is a duplicate and dropped.
+       These rules hold after the trailer while the hole is open.
    * - Second gap while a hole is open
-     - The second gap is requested, but the hole record keeps the first hole. When the second gap's packets are
-       resent, they are dropped as duplicates, so their pixels and the two straddling pixels at the ends of the
-       second gap are lost.
+     - Not requested, and the record keeps the first hole. The packets of the second gap and the pixels that straddle
+       its two ends are lost. The packet that shows the gap is placed by its ID.
+   * - Trailer gap while a hole is open
+     - Not requested. The missing packets at the block end are lost.
    * - Leader with a hole open
      - The hole is abandoned and no further resend is requested for it.
    * - Two map entries with one port
@@ -375,21 +401,23 @@ Collisions
    * - Payload packet while the FIFO is full
      - The packet is cut. Its last written entry is marked bad, its delivered pixels stay delivered, and it is
        requested again when the next packet of its stream arrives.
-   * - Descriptor while the FIFO has no free entry
+   * - Descriptor with fewer than two free FIFO entries
      - The whole packet is dropped.
-   * - Resend request while the queue is full
-     - The descriptor waits, and the FIFO holds.
+   * - Resend request with the queue full
+     - The descriptor or command waits, and the FIFO holds.
 
 Resets at the ports
 ===================
 
 While ``rx_rst_n`` is low, and until its synchronizer releases two ``rx_clk`` edges after it rises, every MAC beat is
-dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty, the stream map and
-the configuration queue are cleared, and the packet in flight on the core side ends as cut. The DMA and resend ports
-carry on, and a beat already offered stays valid until it is taken.
+dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty and the stream map
+and the configuration queue are cleared. On the core side the packet in flight ends as cut, and a packet whose
+descriptor is still being handled is dropped. The DMA and resend ports carry on, and a beat already offered stays
+valid until it is taken.
 
 While ``core_rst_n`` is low, and until two ``core_clk`` edges after it rises, ``dma_axis_tvalid`` and ``resend_valid``
 are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. The FIFO is empty, so the receive side drops the
-packet in flight. Every stream must be configured again with ``OP_STREAM``. The stream map is kept.
+packet in flight. Every stream must be configured again with ``OP_STREAM``. The stream map is kept, and commands
+already in the configuration queue enter the FIFO after the reset.
 
 Each reset must be held low for at least 40 ns with both clocks running.

@@ -6,7 +6,8 @@ GVRX is the GigE Vision receive and pixel-unpack engine of a frame-grabber NIC. 
 100GbE port. Each engine takes the MAC's 256-bit receive beats, strips the Ethernet, IPv4, UDP and GVSP headers,
 expands packed pixels to 16 bits and hands them, line by line, to the DMA engine. Lost packets are requested again on a
 resend port and placed by their packet ID when they arrive. The block is built in ASAP7 at 1.125 GHz as one flat level
-named ``gvrx`` with about 48,000 cells and 14 SRAM macros.
+named ``gvrx`` with 14 SRAM macros. It was planned at about 48,000 cells, and the first synthesis gives about 75,000
+(see Sizes and margins).
 
 The ports, wire formats and registers are given in *GVRX interface*. This document describes how the engine works and
 derives its main sizes.
@@ -40,11 +41,13 @@ FIFO runs on ``core_clk``.
      - Shifts the payload so that its first byte starts a FIFO entry.
    * - ``payload_fifo``
      - both
-     - Six ``fakeregfile_32x46`` as one 32 x 276 FIFO with Gray pointers and two-flop synchronizers.
+     - Six ``fakeregfile_32x46`` as one 32 x 276 FIFO with Gray pointers and two-flop synchronizers. Registers each
+       read request before the macros.
    * - ``core_fetch``
      - core
      - Reads one half entry a cycle, plans every beat (residue, pixel count, line position, line-buffer slot) and
-       holds the read while a beat cannot yet be planned. Contains ``stream_context`` and ``packet_tracker``.
+       holds the read while a beat cannot yet be planned. Contains ``stream_context``, ``packet_tracker`` with its
+       placement divider, and the slot table of idle streams.
    * - ``stream_context``
      - core
      - Four ``fakeram_32x46`` as one 32 x 184 table of per-stream state.
@@ -62,13 +65,15 @@ FIFO runs on ``core_clk``.
      - Four ``fakeram_256x128`` as two banks of 256 bits, 16 word slots per stream.
    * - ``dma_out``
      - core
-     - Drains complete bursts, line ends and frame ends as 256-bit AXI4-Stream beats and returns slot credits.
+     - Queues up to 16 burst records, drains their words as 256-bit AXI4-Stream beats with line ends and frame ends,
+       and returns slot credits.
 
 Every wait in the core domain happens before the FIFO read, and nothing after the read stalls. ``core_fetch`` reads a
 payload half only while the stream has line-buffer slots for every word that the read and the reads still in flight
-can produce. DMA back-pressure, short lines and bank conflicts therefore hold the FIFO, which fills and then truncates
-packets. A packet placed by its ID holds the read after its descriptor until the tracker's divider has placed it, and
-its payload waits in the FIFO.
+can produce, and while ``dma_out``'s burst-record queue has at least four free places. DMA back-pressure, short lines
+and bank conflicts therefore hold the FIFO, which fills and then truncates packets. A packet placed by its ID holds
+the read after its descriptor until the tracker's divider has placed it, about 23 cycles (18 in the 8-bit formats),
+and its payload waits in the FIFO.
 
 The FIFO
 ========
@@ -76,7 +81,9 @@ The FIFO
 The FIFO holds 32 entries of 276 bits. An entry is two half entries of 138 bits, each with 128 data bits and a 10-bit
 sideband. The write side writes one entry per ``rx_clk`` cycle (256 bits at 402.83 MHz, 103.1 Gb/s). The read side
 reads one half per ``core_clk`` cycle, low half first, and pops the entry after its high half (128 bits at 1.125 GHz,
-144 Gb/s).
+144 Gb/s). ``payload_fifo`` registers each read request, so the macros' read enable and address come from registers.
+The macros read in the next cycle, both halves are registered at their outputs, and the selected half reaches
+``core_fetch``'s planning three cycles after the read was issued.
 
 .. list-table:: Half-entry sideband (``side_t``)
    :header-rows: 1
@@ -93,8 +100,8 @@ reads one half per ``core_clk`` cycle, low half first, and pops the entry after 
      - Set on a descriptor and on the low half of a packet's first payload entry.
    * - ``eop``
      - 1
-     - Set on a leader or trailer descriptor, on the last half that holds payload, and on the high half of the last
-       entry.
+     - Set on a leader or trailer descriptor, on a command, on the last half that holds payload, and on the high half
+       of the last entry.
    * - ``bad``
      - 1
      - Set with ``eop`` when the packet was cut by a full FIFO or marked bad by the MAC.
@@ -106,9 +113,10 @@ A packet enters as one descriptor entry (stream, block ID, packet ID, packet typ
 packets, its payload entries. Every payload entry but the last carries 32 bytes. A stream-settings command is one
 command entry.
 
-The FIFO never pushes back on the MAC. One entry is always kept in reserve. When a payload entry cannot be written
-without the reserve, a marker entry (payload kind, count 0 in both halves, ``eop`` and ``bad`` set) is written into the
-reserve and the rest of the packet is dropped. A descriptor that finds the FIFO without room drops its whole packet. A
+The FIFO never pushes back on the MAC. One entry is always kept in reserve, so every entry but a marker is written
+only when two entries are free, counting a write still in flight. When a payload entry cannot be written without the
+reserve, a marker entry (payload kind, count 0 in both halves, ``eop`` and ``bad`` set) is written into the reserve and
+the rest of the packet is dropped. A descriptor that finds fewer than two free entries drops its whole packet. A
 command waits in ``rx_config`` and enters as soon as two entries are free. While a command waits, descriptors of later
 packets are not written, so no packet overtakes a configuration change.
 
@@ -177,10 +185,11 @@ from cycle to cycle and from packet to packet of one stream. Packet k of a block
 (k - 1) x 8 x payload_bytes of the block's bit stream, so a pixel can be split between two packets (a straddling
 pixel).
 
-For a half of n valid bits, the next residue length is (r + n) mod p, where r is the current length. ``core_fetch``
-computes n mod p one stage ahead, so the loop is a 4-bit add, a compare and a subtract, followed by an 11-bit select
-from the new half. Back-to-back packets of one stream must not stall, so this loop closes in one cycle and is not
-pipelined.
+For a half of n valid bits, the next residue length is (r + n) mod p, where r is the current length. The loop is
+split in two, and each part closes in one cycle. In ``core_fetch`` the length loop takes n mod p from a table on the
+half's byte count and p - r from registers, so it is a 4-bit compare and an add or subtract. In ``unpack`` the bits
+loop selects the next 11-bit residue from the window of residue and new half at the planned pixel count. Back-to-back
+packets of one stream must not stall, so neither loop is pipelined.
 
 At a packet start, r and the residue bits come from one of three places:
 
@@ -217,28 +226,35 @@ position and the hole record stay as they were, and the pixels it delivered befo
    * - Payload, ID = expected
      - Unpacked from the stream's position and residue. The expected ID advances.
    * - Payload, ID > expected (gap)
-     - Requests [expected, ID - 1] once the packet has ended cleanly. With no hole open, opens the hole with the
-       stream's residue as tail bits and this packet's leading bits as head bits. The packet is placed by its ID and
-       starts at its next whole pixel. The expected ID becomes ID + 1.
+     - With no hole open, opens the hole [expected, ID - 1] with the stream's residue as tail bits and this packet's
+       leading bits as head bits, and requests it once the packet has ended cleanly. With a hole open, nothing is
+       requested and the record is kept. Either way the packet is placed by its ID and starts at its next whole
+       pixel, and the expected ID becomes ID + 1.
    * - Payload, ID = hole first
      - Resent packet. Placed by its ID, starting from the tail bits. When it ends cleanly and it is the last missing
        packet, its last pixel is completed with the head bits and the hole closes. Otherwise the hole's first ID
        advances by one and its tail bits become this packet's end residue.
    * - Payload, first < ID <= last
-     - Out of order. Dropped, and [first, ID] is requested.
+     - Out of order. Dropped, and [first, ID] is requested once it has ended cleanly.
    * - Payload, any other ID below expected
      - Duplicate, dropped.
    * - Trailer
      - With its frame open, flushes the stream's partial word and partial burst and sends the frame-end beat. A
-       trailer ID above the expected ID is a gap at the block end: [expected, ID - 1] is requested and, with no hole
-       open, the hole opens with no head bits. A trailer without an open frame of its block is dropped.
+       trailer ID above the expected ID is a gap at the block end. With no hole open, the hole [expected, ID - 1]
+       opens with no head bits and is requested at once. With a hole open, nothing is requested. A trailer without an
+       open frame of its block is dropped.
 
 After the trailer the frame is closed, but the stream keeps its block while a hole is open. Resent packets of that
-block are still placed, and their beats follow the frame-end beat. Any other payload of the closed frame is dropped.
+block are still placed, and their beats follow the frame-end beat. An out-of-order resent packet is dropped and
+[first, ID] is requested, as before the trailer. Any other payload of the closed frame is dropped.
 
-A second gap while a hole is open is requested as well, but the record keeps the first hole. When the packets of the
-second gap are resent, they fall outside the record and are dropped as duplicates, so the pixels of the second gap are
-lost, together with its two straddling pixels.
+A second gap while a hole is open is not requested, because the record could not take its resent packets. The packets
+of the second gap are lost, together with the pixels that straddle its two ends, and the packet that shows the gap is
+placed by its ID. A trailer gap while a hole is open is likewise not requested.
+
+The divider places a packet at bit (ID - 1) x 8 x payload_bytes. It multiplies two bits a cycle, divides by the pixel
+size eight quotient bits a cycle and by the line width two bits a cycle, which takes 23 cycles in the 10-bit and
+12-bit formats and 18 in the 8-bit formats. A packet that would be placed at line 65,536 or beyond is dropped.
 
 The tracker has no timer. When the last resent copy of a hole's packet is lost, nothing requests it again, and the hole
 stays open until the next leader abandons it. An out-of-order arrival re-requests from the hole's first ID, so only the
@@ -251,36 +267,56 @@ Each stream owns 16 word slots in a ring, in two groups of 8. A slot holds one 2
 The bank is ``slot[0]``, so consecutive words alternate banks, and the address within a bank is ``{stream, slot[3:1]}``.
 A bank is two ``fakeram_256x128`` side by side. A burst is the words of one group.
 
-``core_fetch`` keeps, per stream, the count of free slots and the next slot. Planning a word takes a slot. A burst is
-handed to ``dma_out`` when all 8 words of its group are planned, or earlier when the position jumps (a gap, a resent
-packet, a cut packet) or the frame ends. An early burst carries its own line, offset, first fill, word count (under 8)
-and last pixel count, and gives up the unused slots of its group. ``dma_out`` drains a word only after its final write
-and returns the slots per beat once the DMA side has taken it.
+``core_fetch`` keeps, per stream, the count of free slots and the next slot. Planning a word takes a slot, and the
+slot's credit returns when ``dma_out`` reads the word from the line buffer. The credits of idle streams are kept in a
+slot table, and a credit that arrives in the cycle its stream becomes active or idle is counted there.
 
-A half can complete two words at a line end, both in one bank. The second one waits a cycle in a holding register and
-is written beside the next line's first word in the other bank.
+A group's burst is handed to ``dma_out`` as a record in one of three ways:
+
+* opened, as soon as the current packet is sure to fill the group (at least 128 of its pixels are still to be
+  planned), so that its words drain as they are written,
+* full, when all 8 words are planned and the group was not opened,
+* closed early, when the position jumps (a gap, a resent or cut packet), the frame ends or a stream-settings command
+  arrives. The record carries its own line, offset, first fill, word count (under 8) and last pixel count, and gives up
+  the unused slots of its group. If the group was opened, the close goes out as an amend of that record.
+
+``dma_out`` keeps up to 16 records. ``core_fetch`` counts the free places as it counts slot credits. It issues a FIFO
+read only with four free places, which covers the records that the halves in flight can make, and a close or
+frame-end record waits for a place, which can hold ``core_fetch`` before its next read.
+
+``dma_out`` drains a word only after its final write, and can issue the read in the cycle that write reaches the line
+buffer. A word of an opened burst is drained only once it is known not to be the burst's last (the next word is
+planned, a later record has come, or it is the eighth), because an amend could still end the burst there and set
+``tlast`` on it.
+
+A half can complete two words at a line end. They take consecutive slots, so they lie in opposite banks and are
+written in the same cycle.
 
 The macros have no write mask, so a packet that ends inside a word leaves a partial word. Back to back, the word stays
 in the accumulator. At a stream change it is written to its slot without its final flag (parked). When the stream's
 next descriptor arrives, the word is read back into the accumulator (restored) before new pixels are merged. A parked
-word keeps its slot, and the slot counts as taken, so no later burst can overwrite it. A trailer or a jump of a stream
-with a parked word restores the word and then writes it as final.
+word keeps its slot, and the slot counts as taken, so no later burst can overwrite it. A trailer, a jump or a
+stream-settings command of a stream with a parked word restores the word and then writes it as final. When a restore
+follows the flush of the same word directly, no read is issued and the word stays in the accumulator.
 
-Each bank serves one access a cycle. A write wins over a restore read, which wins over a DMA read. The outcomes are
-listed in *GVRX interface*, Collisions.
+Each bank serves one access a cycle. A write wins over a restore read, which wins over a DMA read. A restore is issued
+one stage ahead of the write of the command before it, and when both need one bank, ``compact`` holds that write for a
+cycle, so the restore is never delayed. The outcomes are listed in *GVRX interface*, Collisions.
 
 Stream context
 ==============
 
 The context table holds one 184-bit entry per stream: width, payload bytes, block ID, expected ID, line, offset,
-residue (length and bits) and the hole record. A 32-bit valid vector and the formats are held in registers, so a
-stream's first descriptor after a reset starts from defaults whatever the macro holds.
+residue (length and bits), the hole record, and where the stream's open word and group stand. A residue at a packet
+boundary is a whole number of bytes modulo the pixel size, so 8 bits are kept. A 32-bit valid vector and the formats
+are held in registers, so a stream's first descriptor after a reset starts from defaults whatever the macro holds.
 
-A descriptor of a stream other than the active one looks up its entry. The lookup takes the macro port. A write-back
-that meets it waits in a one-entry buffer and goes in the next cycle without a lookup, and a lookup result is replaced
-by a write-back of the same stream that is issued after it. Before the looked-up entry is used, ``core_fetch`` waits
-until the active stream's write-back has been stored. A descriptor of the active stream does not read the macro at all
-and takes the whole state from ``core_fetch``'s registers.
+Every descriptor and command starts a lookup of its stream's entry. The write-back wins the macro port. A write-back is
+taken into a one-entry buffer and written in the next cycle, and a lookup waits while a write-back is offered or
+buffered. A lookup therefore returns every write-back accepted up to its own cycle, and a lookup and a write-back of one
+entry in one cycle return the written entry. Before a looked-up entry is used, ``core_fetch`` waits until the active
+stream's own write-back has been accepted. A descriptor of the active stream ignores the lookup and takes the whole
+state from ``core_fetch``'s registers.
 
 A packet's write-back waits for the unpacker's end residue, about three cycles after its last half.
 
@@ -289,32 +325,49 @@ Pipeline and latency
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 10 18 72
 
-   * - Stage
+   * - Cycle
+     - Unit
      - Work
-   * - F0
+   * - 0
+     - ``core_fetch``
      - FIFO read issued.
-   * - F1
-     - Macro output registered.
-   * - F2
-     - Half decode and planning in ``core_fetch``.
-   * - U1
+   * - 1
+     - ``payload_fifo``
+     - Read request registered, the macros read.
+   * - 2
+     - ``payload_fifo``
+     - Both halves registered at the macro outputs.
+   * - 3
+     - ``core_fetch``
+     - Half selected, decoded and planned.
+   * - 4
+     - ``unpack``
      - Align shift with the residue (the residue loop).
-   * - U2
+   * - 5
+     - ``unpack``
      - Lane extract.
-   * - U3
-     - Expansion to 16 bits.
-   * - C1
-     - Compaction rotate.
-   * - C2
-     - Accumulate.
-   * - C3
-     - Line-buffer input register, written at the next edge.
+   * - 6
+     - ``unpack``
+     - Legacy bit order, expansion to 16 bits.
+   * - 7
+     - ``compact``
+     - Rotate and split into words.
+   * - 8
+     - ``compact``
+     - Accumulate, word write registered per bank.
+   * - 9
+     - ``line_buffer``
+     - Macro inputs registered.
+   * - 10
+     - ``line_buffer``
+     - Macro written.
 
-That is 9 stages against the limit of 12 ``core_clk`` cycles from FIFO read to line-buffer write, so up to three stages
-can be added for wire length. Every macro output is registered before any logic, and every macro input comes straight
-from a register, because the SRAM views give 218 ps clock-to-output and 50 ps setup before the 10% derate.
+That is 11 ``core_clk`` cycles from the FIFO read issue to the line-buffer write, against the limit of 12. A write that
+``compact`` holds for a restore on its bank is written one cycle later, at 12. Every macro output is registered before
+any logic, and every macro input comes straight from a register, because the SRAM views give 218 ps clock-to-output
+and 50 ps setup before the 10% derate.
 
 Resets
 ======
@@ -324,9 +377,11 @@ a two-stage ``gvrx_reset_sync`` and also passed into the other domain through a 
 both sides whichever reset is asserted. The synchronizers assert at once and release two edges after the pin rises.
 Every other register is reset synchronously and active high, because no ASAP7 scan flop has an asynchronous reset.
 
-An ``rx_clk`` reset alone drops the MAC beats, empties the FIFO, clears the stream map and the configuration queue, and
-ends the packet in flight on the core side as cut. The stream settings, contexts, line buffers, tracker and both output
-ports are kept. A beat already offered on the DMA or resend port stays valid until it is taken.
+An ``rx_clk`` reset alone drops the MAC beats, empties the FIFO and clears the stream map and the configuration queue.
+Its synchronized copy in ``core_clk`` is passed to ``core_fetch`` (``fifo_clear``), which drops every half in flight,
+closes the packet in flight as cut and drops a packet whose descriptor it is still handling. The stream settings,
+contexts, line buffers, tracker and both output ports are kept. A beat already offered on the DMA or resend port stays
+valid until it is taken.
 
 A ``core_clk`` reset alone clears the stream valid vector (every stream must be configured again), the tracker and its
 request queue, the credits and the DMA side, and lowers ``dma_axis_tvalid`` and ``resend_valid``. It also empties the
@@ -337,7 +392,9 @@ cleared pointer must then cross the other side's two-flop synchronizer (up to th
 registered free or available count (one more edge) before that side leaves reset. The slow case is the read pointer
 seen on the ``rx_clk`` side: 0.89 ns + 3 x 2.48 ns + 2.48 ns = 10.8 ns. The release adds two more edges in each domain,
 and every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 40 ns (16
-``rx_clk`` periods, 45 ``core_clk`` periods) with both clocks running, which covers that path about four times.
+``rx_clk`` periods, 45 ``core_clk`` periods) with both clocks running, which covers that path about four times. At
+power-up the clock controllers lose up to three fast edges (see Clocking), so the 40 ns count from the time both clocks
+run with ``scan_mode`` low.
 
 Clocking
 ========
@@ -375,10 +432,13 @@ most one leg is open at a time.
   periods and closes.
 * When ``scan_en`` rises again, the scan leg opens.
 
-The controller's own registers run on the free-running fast clock and are not on a chain. The scan leg follows the
-pins, so it relies on the tester holding ``scan_clk`` low from 20 ns before to 40 ns after every ``scan_en`` change.
-The fast leg's two pulses start within three fast periods of the ``scan_en`` change and end within 15 ns on
-``rx_clk``, well inside that window.
+The controller has no reset. Its registers run on the free-running fast clock, are not on a chain and start unknown
+at power-up. Holding ``scan_mode`` low forces pass-through, because the synchronizer and the enable register then
+settle within three fast edges, and up to three fast edges are lost at power-up.
+
+The scan leg follows the pins, so it relies on the tester holding ``scan_clk`` low from 20 ns before to 40 ns after
+every ``scan_en`` and ``scan_mode`` change. The two capture pulses end within six fast periods of the ``scan_en``
+fall, so ``scan_en`` must stay low for at least six fast periods (14.9 ns on ``rx_clk``) for both pulses.
 
 Timing modes
 ============
@@ -463,32 +523,41 @@ Cell count
 ----------
 
 ``LANES`` in ``gvrx_pkg`` sets the unpacker width, 16 as planned. Lanes above 16 would never receive a pixel, and
-fewer than 16 need a gearbox that widens the residue loop. If the first synthesis is within 10% of 48,000 cells or
-below, 16 lanes stay and the planned size is corrected. Above that, the gearbox is designed and reviewed before
-``LANES`` is lowered.
+fewer than 16 need a gearbox in front of the align shifter that widens the residue loop.
+
+The first synthesis (ORFS at the slow corner) gives about 75,000 cells against the planned 48,000. The figures by
+unit below are from the first synthesis, with each unit synthesized flat by yosys. Units that are not listed appear
+only in the total.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
-   * - Units
-     - Cells (estimate)
-   * - ``rx_parse``, ``rx_align``, ``rx_stream_map``, ``rx_config``, FIFO write
+   * - Unit
+     - Plan (estimate)
+     - First synthesis
+   * - ``rx_path`` (``rx_parse``, ``rx_align``, ``rx_stream_map``, ``rx_config``)
      - 11,000
-   * - ``payload_fifo``, ``core_fetch``
-     - 2,500
-   * - ``stream_context``, ``packet_tracker``
-     - 6,000
+     - 12,600
+   * - ``core_fetch`` with ``stream_context`` and ``packet_tracker``
+     - 8,500 with ``payload_fifo``
+     - 11,400
    * - ``unpack`` (16 lanes)
      - 13,000
+     - 3,800
    * - ``compact``
      - 8,000
-   * - ``line_buffer``, ``dma_out``
-     - 6,000
-   * - Controllers, synchronizers, clock gates
-     - 500
-   * - Total before scan, tree and hold repair
-     - 47,000
+     - 9,100
+   * - ``dma_out``
+     - 6,000 with ``line_buffer``
+     - 10,200
+   * - Whole block
+     - 47,000 before scan, tree and hold repair
+     - about 75,000
+
+``LANES`` stays 16. The lanes are not what is over, since ``unpack`` is the one unit well below its estimate, so
+lowering ``LANES`` would save little, and a gearbox below 16 lanes would widen the residue loop, which must close in one
+cycle.
 
 Hold repair at the 1,112 SRAM inputs could add up to 5,500 buffers if the macros were clocked apart from their
 registers. The macros' clock pins are therefore hung on the register tree, each macro's input registers are placed at
@@ -528,26 +597,26 @@ remaining 28 entries cover about 80 ``core_clk`` cycles of ``dma_axis_tready`` l
 Latency
 -------
 
-The pipeline above has 9 stages against 12 cycles. A placed or resent packet waits for its divider before its first
-read, so its payload does not add to the latency.
+The pipeline above takes 11 cycles, or 12 for a write held for a restore, against the limit of 12. A placed or resent
+packet waits for its divider before its first read, so the divider does not add to the latency.
 
 Peak pixel rate
 ---------------
 
-A packet costs its descriptor (two half reads) and two half reads per 32-byte entry, so a Mono8 packet of P payload
-bytes gives at most P / (2 + 2 ceil(P/32)) pixels a cycle: 15.57 at 1,464 bytes, against the goal of 15.2.
+A packet costs its descriptor (two half reads) and two half reads per 32-byte entry. A Mono8 packet of P payload bytes
+therefore needs at least 2 + 2 ceil(P/32) cycles for its P pixels and gives at most P / (2 + 2 ceil(P/32)) pixels a
+cycle. At 1,464 bytes that is 1,464 / (2 + 2 x 46) = 1,464 / 94 = 15.57.
 
-The line-buffer credit loop must not lower this. At Mono8 one word is planned per cycle. A slot is held from planning
-to its write (about 7 cycles), and then until its beat is drained and its credit is back (about 2 cycles). A burst
-starts draining once all 8 words are planned, which takes those same 7 cycles, so it adds nothing. About 9 slots are
-therefore in use, and the read check reserves two words for each of up to three reads not yet planned, 6 more. The
-total of 15 fits in 16 slots with one to spare, so the loop sustains one word a cycle and the expected figure stays at
-15.57. In general the rate is min(P / (2 + 2 ceil(P/32)), 16 x (16 - R) / L) pixels a cycle for a reserve of R slots
-and a loop of L cycles, so the goal holds up to L = 10.5 with R = 6. In steady state the write of word w and the DMA
-read of word w - 1 fall in opposite banks. A collision costs the read one cycle and puts them back in opposite banks.
+The goal is 15.2 pixels a cycle over the cycles in which the FIFO holds data, and it is open. The peak run measures
+14.69 over a different window, from the first receive beat of a burst to its last pixel. That window includes about
+34 cycles of receive and drain latency for each burst of six packets: six packets at the bound take 6 x 94 = 564
+cycles, and 8,784 pixels in 564 + 34 = 598 cycles give 14.69. The run does not yet count the cycles in which the FIFO
+holds data.
 
-A short line can make two words a half. Because the second word waits in the holding register, the rate in that case
-is set by the widths test, not by this loop.
+In steady state the write of word w and the DMA read of word w - 1 fall in opposite banks. A collision costs the read
+one cycle and puts them back in opposite banks. A half that ends a line can complete two words, and the read check
+reserves a slot for each line end that the halves in flight can hold (up to six for lines under 20 pixels), so short
+lines lower the rate. The ``widths`` run covers them.
 
 Verification
 ============
@@ -566,7 +635,8 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
      - Sustained traffic at both nominal clocks, all formats and several streams. Gives the activity for power.
    * - ``peak``
      - Bursts of about six back-to-back 1,464-byte Mono8 frames with ``rx_clk`` at 1.6 ns, staying below FIFO full,
-       then a gap. Prints ``FIGURE pixels_per_cycle``, counted over the cycles in which the FIFO holds data.
+       then a gap. Prints ``FIGURE pixels_per_cycle``, counted from the first receive beat of each burst to its last
+       pixel.
    * - ``formats``
      - Back-to-back packets of one stream in every format, with payloads that are not a multiple of the pixel size.
    * - ``gaps``
@@ -593,9 +663,10 @@ host that answers resend requests. A message that the tracker's state does not e
 no pixel is built from the wrong bits, that no pixel of an accepted packet is delivered twice, that the hole record
 stays behind the expected ID, that every pixel arrives when no resent copy is lost (apart from the outcomes stated
 above), and that the link and the resend path always drain. It covers one stream, five packets, up to three losses or
-cuts, a second block and a request queue of two. It leaves out the divider and the real bit positions, which it
-replaces by "the tail of packet k" at every packet boundary (the worst case), and it loses leaders and trailers only
-through FIFO overflow.
+cuts, a second block and a request queue of two. It still requests a second gap while a hole is open, which the RTL
+does not. The resent copies of such a gap are dropped as duplicates, so the pixels delivered are the same. It leaves
+out the divider and the real bit positions, which it replaces by "the tail of packet k" at every packet boundary (the
+worst case), and it loses leaders and trailers only through FIFO overflow.
 
 The pipeline model runs cycle by cycle from the FIFO read through the context port, the residue source, the
 accumulator and the two line-buffer banks, with two streams, in-order, placed and trailer packets and FIFO bubbles. It
@@ -603,9 +674,10 @@ checks that no context read returns an entry with a write-back still to come, th
 and arrives before its first use, that the accumulator never holds two streams' words, and that the FIFO read never
 stops for good. It assumes the context read on the port one cycle after the descriptor's low half, the write-back three
 cycles after a packet's last half, the restore read five cycles after its command and the line-buffer write seven
-cycles after planning. The model gives the context port to the write-back, while the RTL gives it to the lookup and
-forwards the write-back into the result, so both use the latest entry. It leaves out the credits and the DMA reads (the lowest priority on a bank, they cannot delay a
-write or a restore), the second word of a line end, and packets longer than two halves.
+cycles after planning. Like the RTL, it gives the context port to the write-back. On a bank it lets a write delay a
+restore by one cycle, where ``compact`` holds the write instead, which the model's 3-cycle rule also covers. It leaves
+out the credits and the DMA reads (the lowest priority on a bank, they cannot delay a write or a restore), the second
+word of a line end, and packets longer than two halves.
 
 Each rule that the models decided, with its failing case and its test:
 
@@ -630,7 +702,7 @@ Each rule that the models decided, with its failing case and its test:
    * - Resends are placed after the trailer
      - Packet 1 lost, packets 2 to 4 and the trailer arrive, resent 1 finds no open frame and is dropped.
      - ``gaps``: resend after the trailer, beats after the frame-end beat.
-   * - A descriptor of the active stream never reads the macro
+   * - A descriptor of the active stream never uses a context read
      - A payload packet ends and a trailer or placed packet of the same stream follows. Its read reaches the port a
        cycle before the write-back.
      - Every frame end, and ``gaps`` with a placed packet right after a packet of its stream.
