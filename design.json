@@ -79,7 +79,8 @@
       "+test=reset_rx",
       "+test=reset_core",
       "+test=reset_both",
-      "+test=widths"
+      "+test=widths",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,8 +4,9 @@ import os
 
 from gvrx_model import (
     Block, Engine, ModelError, Slot, map_frame, stream_frame, unpack, pixel_bits,
-    REC_BEAT, REC_WAIT, REC_TREADY, REC_RREADY, REC_RESET, REC_MARK, REC_END,
+    REC_BEAT, REC_WAIT, REC_TREADY, REC_RREADY, REC_RESET, REC_MARK, REC_END, REC_CAPTURE,
     SEQ_PIX, SEQ_OPT, SEQ_FEND, SEQ_LOOSE, SEQ_CHECK, SEQ_MARK, RES_REQ, RES_CHECK, STREAMS,
+    ETHERTYPE_IPV4, ETHERTYPE_VLAN, ETHERTYPE_CONFIG,
 )
 
 NO_RECORD = 0xFFFFFFFF
@@ -17,6 +18,7 @@ RESEND_LIMIT = 4096
 LOOSE_LIMIT = 4096
 RESET_RX = 1
 RESET_CORE = 2
+CAPTURE_PULSES = 2
 
 
 class Case:
@@ -39,6 +41,7 @@ class Case:
         self.watchdog = 0
         self.rx_cycles = 0
         self.frame_record = 0
+        self.scan_shifts = 0
 
     # frame slots and expected images
 
@@ -79,34 +82,56 @@ class Case:
     def beats(self, frame):
         return [frame[index:index + 32] for index in range(0, len(frame), 32)]
 
-    def send(self, frame, bad=False, block=None, apply=True, reset_at=None, reset_which=0):
-        """Drive one frame; returns what the engine did with it."""
+    def send(self, frame, bad=False, block=None, apply=True, reset_at=None, reset_which=0, reset_pause=0,
+             reset_ready=False, capture=False):
+        """Drive one frame; returns what the engine did with it.
+
+        reset_at puts a reset before that beat, after reset_pause idle cycles, with the DMA stalled unless
+        reset_ready is set. capture presents the last beat during a capture, so that its two receive pulses
+        take it twice: once to end the frame and once as a one-beat frame that must be dropped."""
         first = len(self.records)
         chunks = self.beats(frame)
         if reset_at is not None and len(chunks) - reset_at > 15:
             raise ModelError("frame runs past the reset")
         for index, chunk in enumerate(chunks):
             if reset_at is not None and index == reset_at:
-                self.record(REC_RESET, reset_which, 0, 0, 16 | ((len(chunks) - index) << 8))
-                self.rx_cycles += 16
+                self.record(REC_RESET, reset_which, 0, 0,
+                            16 | ((len(chunks) - index) << 8) | (reset_pause << 16) | (int(reset_ready) << 24))
+                self.rx_cycles += 16 + reset_pause
                 first += 1
             last = index == len(chunks) - 1
             ctl = (1 if last else 0) | (2 if (last and bad) else 0)
             idle = self.pending_idle if index == 0 else 0
             self.pending_idle = 0
             self.rx_cycles += idle + 1
-            self.record(REC_BEAT, idle, ctl, len(chunk), int.from_bytes(chunk, "little"))
+            if capture and last:
+                self.record(REC_CAPTURE, CAPTURE_PULSES, ctl, len(chunk), int.from_bytes(chunk, "little"))
+                self.rx_cycles += 64
+            else:
+                self.record(REC_BEAT, idle, ctl, len(chunk), int.from_bytes(chunk, "little"))
         self.frame_record = len(self.records) - 1
+        if capture:
+            result = self.engine.frame(frame, bad, block, first, apply)
+            self.runt(chunks[-1], bad)
+            return result
         if reset_at is None:
             return self.engine.frame(frame, bad, block, first, apply)
         result = self.engine.frame(frame, bad, block, first, apply=False)
         self.apply_reset(reset_which)
         return result
 
-    def reset(self, which):
-        """Reset between frames, at the current point of the stimulus."""
-        self.record(REC_RESET, which, 0, 0, 16)
-        self.rx_cycles += 16
+    def runt(self, chunk, bad):
+        """The second capture pulse takes the last beat again as a frame of its own, which must be dropped."""
+        ethertype = int.from_bytes(chunk[12:14], "big") if len(chunk) >= 14 else 0
+        if ethertype in (ETHERTYPE_IPV4, ETHERTYPE_VLAN, ETHERTYPE_CONFIG):
+            raise ModelError("%s: the beat taken twice in the capture reads as EtherType %04x" % (self.name, ethertype))
+        if self.engine.frame(bytes(chunk), bad, None, len(self.records) - 1) != "drop":
+            raise ModelError("%s: the beat taken twice in the capture is not dropped" % self.name)
+
+    def reset(self, which, pause=0):
+        """Reset between frames, at the current point of the stimulus, after pause idle cycles."""
+        self.record(REC_RESET, which, 0, 0, 16 | (pause << 16))
+        self.rx_cycles += 16 + pause
         self.apply_reset(which)
 
     def apply_reset(self, which):
@@ -132,8 +157,10 @@ class Case:
     def tready(self, mode, percent=100, longest=1):
         self.record(REC_TREADY, mode, 0, 0, percent | (longest << 8))
 
-    def rready(self, mode, percent=100, longest=1):
-        self.record(REC_RREADY, mode, 0, 0, percent | (longest << 8))
+    def rready(self, mode, percent=100, longest=1, after=0):
+        """Set the resend_ready mode, after that many idle receive cycles."""
+        self.record(REC_RREADY, mode, 0, 0, percent | (longest << 8) | (after << 16))
+        self.rx_cycles += after
 
     def wait(self, quiet=16, timeout=20000):
         self.checkpoints += 1
@@ -256,6 +283,7 @@ class Case:
         params[6] = self.watchdog + 6 * self.rx_cycles + 20000
         params[7] = self.latency_limit
         params[8] = len(self.pixels) // 16
+        params[42] = self.scan_shifts
         for stream in range(STREAMS + 1):
             params[9 + stream] = starts[stream]
         with open(os.path.join(folder, "params.hex"), "w") as handle:

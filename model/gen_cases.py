@@ -114,32 +114,37 @@ def case_peak(seed):
     return case
 
 
-# Every format, back-to-back packets of one stream, payloads not a multiple of the pixel
+# Every format, back-to-back packets of one stream, payloads not a multiple of the pixel, trailing bytes
 
 def case_formats(seed):
     rng = random.Random(seed)
     case = Case("formats", seed, rng)
     setups = [
-        (2, MONO8, 200, 1001, 2400),
-        (6, MONO10P, 320, 1466, 3200),
-        (11, MONO12P, 256, 37, 1024),
-        (14, MONO10PACKED, 160, 8999, 6400),
-        (17, MONO12PACKED, 96, 301, 1920),
-        (21, 5, 48, 5, 192),
-        (26, 6, 1000, 8964, 12000),
-        (30, 7, 17, 2, 34),
-        (8, MONO10P, 40, 3, 240),
-        (19, MONO12P, 16, 2, 32),
-        (24, MONO12PACKED, 64, 7, 320),
-        (1, MONO10PACKED, 33, 11, 330),
+        (2, MONO8, 200, 1001, 2400, 0),
+        (6, MONO10P, 320, 1466, 3200, 0),
+        (11, MONO12P, 256, 37, 1024, 0),
+        (14, MONO10PACKED, 160, 8999, 6400, 0),
+        (17, MONO12PACKED, 96, 301, 1920, 0),
+        (21, 5, 48, 5, 192, 0),
+        (26, 6, 1000, 8964, 12000, 0),
+        (30, 7, 17, 2, 34, 0),
+        (8, MONO10P, 40, 3, 240, 0),
+        (19, MONO12P, 16, 2, 32, 0),
+        (24, MONO12PACKED, 64, 7, 320, 0),
+        (1, MONO10PACKED, 33, 11, 330, 0),
+        (13, MONO12P, 208, 1006, 2600, 0),
+        (27, MONO10PACKED, 100, 1022, 1500, 0),
+        (22, MONO10P, 128, 701, 1280, 40),
+        (9, MONO8, 64, 300, 960, 33),
     ]
-    for stream, fmt, width, payload, pixels in setups:
+    for stream, fmt, width, payload, pixels, trailing in setups:
         bits = pixel_bits(fmt)
         if bits != 8 and (8 * payload) % bits == 0:
             raise ModelError("payload is a multiple of the pixel")
         case.configure(stream, fmt, width, payload, port_of(stream))
         for frame in range(2):
-            block = case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+            block = case.block(port_of(stream), fmt, width, height_for(width, pixels), payload,
+                               Headers(trailing=trailing))
             send_block(case, block)
         case.idle(4)
     case.end()
@@ -273,6 +278,20 @@ def case_gaps(seed):
     expect(b, [(("bad", "L"), "dropped"), (1, "stale"), (2, "stale"), ("T", "dropped")])
     expect(c, [("L", "leader")] + [(k, "in order") for k in range(1, c.count + 1)] +
            [("T", "trailer"), ("T", "dropped")])
+
+    # resend_ready low across the gaps of two streams: both requests wait in the queue, a third stream's
+    # leader waits for a place with the FIFO holding, and the requests leave in order once ready rises
+    case.rready(READY_LOW)
+    e = block(20, 5)
+    f = block(28, 4)
+    g = block(4, 3)
+    expect(e, [("L", "leader"), (1, "in order"), (3, "placed")])
+    expect(f, [("L", "leader"), (1, "in order"), (3, "placed")])
+    expect(g, [("L", "leader")])
+    case.rready(READY_HIGH, after=30)
+    send(e, [4, 2] + list(range(5, e.count + 1)) + ["T"])
+    send(f, [2] + list(range(4, f.count + 1)) + ["T"])
+    send(g, list(range(1, g.count + 1)) + ["T"])
     case.end()
     return case
 
@@ -502,6 +521,37 @@ def reset_case(name, seed, which):
         interleave(case, [(first, ["L", 1, 3, 2, "T"]), (second, None), (third, None)],
                    idle=lambda: rng.randrange(0, 3))
         case.wait()
+
+    # reset with the DMA port running, while a frame of a fourth stream has paused inside an opened burst whose
+    # words have all drained; a receive reset then cuts the packet and amends that burst
+    flow_stream = 3
+    case.begin_loose()
+    case.tready(READY_HIGH)
+    case.configure(flow_stream, MONO8, 256, 1024, port_of(flow_stream))
+    block = case.block(port_of(flow_stream), MONO8, 256, 16, 1024)
+    send_block(case, block, ["L", 1])
+    case.send(block.payload(2), block=block, reset_at=21, reset_which=which, reset_pause=40, reset_ready=True)
+    case.idle(40)
+    configure_all()
+    case.configure(flow_stream, MONO8, 256, 1024, port_of(flow_stream))
+    case.wait(quiet=600)
+    send_block(case, case.block(port_of(flow_stream), MONO8, 256, 8, 1024))
+    case.wait()
+
+    # a stream-settings command as the last FIFO entry before the reset: after a core reset its stream is not
+    # configured, and its next frame is dropped
+    spare_stream = 5
+    case.begin_loose()
+    case.send(map_frame(spare_stream, port_of(spare_stream), 1))
+    case.idle(16)
+    case.send(stream_frame(spare_stream, MONO8, 64, 256))
+    case.reset(which, pause=12)
+    case.idle(40)
+    configure_all()
+    case.wait(quiet=600)
+    send_block(case, case.block(port_of(spare_stream), MONO8, 64, 8, 256))
+    first, second, third = blocks()
+    interleave(case, [(first, None), (second, None), (third, None)])
     case.end()
     return case
 
@@ -542,6 +592,36 @@ def case_widths(seed):
     return case
 
 
+# Shift edges in reset, then a capture in mid-traffic with scan_clk parked low
+
+def case_scan(seed):
+    rng = random.Random(seed)
+    case = Case("scan", seed, rng)
+    case.scan_shifts = 4
+    stream, fmt, width, payload = 12, MONO8, 256, 256
+    case.configure(stream, fmt, width, payload, port_of(stream))
+
+    # traffic through both controllers after the shift edges
+    case.tready(READY_HIGH)
+    send_block(case, case.block(port_of(stream), fmt, width, 16, payload))
+    case.wait()
+
+    # a backlog of DMA beats, then the capture with the last beat of a payload frame on the MAC port
+    case.tready(READY_LOW)
+    block = case.block(port_of(stream), fmt, width, 16, payload)
+    send_block(case, block, ["L", 1])
+    case.idle(20)
+    if case.send(block.payload(2), block=block, capture=True) != "in order":
+        raise ModelError("scan: the captured frame is not taken in order")
+    case.tready(READY_HIGH)
+    send_block(case, block, list(range(3, block.count + 1)) + ["T"])
+
+    # the next frame follows at once
+    send_block(case, case.block(port_of(stream), fmt, width, 16, payload))
+    case.end()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "peak": case_peak,
@@ -554,6 +634,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_both": case_reset_both,
     "widths": case_widths,
+    "scan": case_scan,
 }
 
 

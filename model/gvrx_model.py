@@ -23,6 +23,7 @@ REC_RREADY = 3
 REC_RESET = 4
 REC_MARK = 5
 REC_END = 6
+REC_CAPTURE = 7
 
 # Expected sequence entry kinds
 SEQ_PIX = 1

@@ -25,6 +25,7 @@ module gvrx_tb;
   localparam int REC_RESET = 4;
   localparam int REC_MARK = 5;
   localparam int REC_END = 6;
+  localparam int REC_CAPTURE = 7;
 
   // expected sequence entries
   localparam int SEQ_PIX = 1;
@@ -156,6 +157,13 @@ module gvrx_tb;
   bit checking = 1'b0;
   bit trace = 1'b0;
 
+  // scan sessions: scan_clk parked low, ready held by the session, DMA beats taken by capture pulses
+  bit scan_park = 1'b0;
+  bit capture_hold = 1'b0;
+  bit capture_watch = 1'b0;
+  bit capture_prev_valid = 1'b0;
+  int capture_taken = 0;
+
   // peak measurement
   longint mark_start [0:15];
   longint mark_end [0:15];
@@ -198,7 +206,7 @@ module gvrx_tb;
 
   always begin
     #(scan_period / 2.0);
-    scan_clk = ~scan_clk;
+    scan_clk = scan_park ? 1'b0 : ~scan_clk;
   end
 
   // Report a mismatch; stop after too many.
@@ -832,41 +840,61 @@ module gvrx_tb;
       finish_run();
     end
 
-    // DMA ready
-    case (tready_mode)
-      READY_HIGH: dma_axis_tready <= 1'b1;
-      READY_LOW: dma_axis_tready <= 1'b0;
-      READY_RANDOM: begin
-        if (tready_low_left > 0) begin
-          tready_low_left = tready_low_left - 1;
-          dma_axis_tready <= 1'b0;
-        end else if ($urandom_range(99) >= tready_percent) begin
-          tready_low_left = $urandom_range(tready_longest - 1);
-          dma_axis_tready <= 1'b0;
-        end else begin
-          dma_axis_tready <= 1'b1;
+    // ready generation, held by a scan session
+    if (!capture_hold) begin
+      // DMA ready
+      case (tready_mode)
+        READY_HIGH: dma_axis_tready <= 1'b1;
+        READY_LOW: dma_axis_tready <= 1'b0;
+        READY_RANDOM: begin
+          if (tready_low_left > 0) begin
+            tready_low_left = tready_low_left - 1;
+            dma_axis_tready <= 1'b0;
+          end else if ($urandom_range(99) >= tready_percent) begin
+            tready_low_left = $urandom_range(tready_longest - 1);
+            dma_axis_tready <= 1'b0;
+          end else begin
+            dma_axis_tready <= 1'b1;
+          end
         end
-      end
-    endcase
+      endcase
 
-    // resend ready
-    case (rready_mode)
-      READY_HIGH: resend_ready <= 1'b1;
-      READY_LOW: resend_ready <= 1'b0;
-      READY_RANDOM: begin
-        if (rready_low_left > 0) begin
-          rready_low_left = rready_low_left - 1;
-          resend_ready <= 1'b0;
-        end else if ($urandom_range(99) >= rready_percent) begin
-          rready_low_left = $urandom_range(rready_longest - 1);
-          resend_ready <= 1'b0;
-        end else begin
-          resend_ready <= 1'b1;
+      // resend ready
+      case (rready_mode)
+        READY_HIGH: resend_ready <= 1'b1;
+        READY_LOW: resend_ready <= 1'b0;
+        READY_RANDOM: begin
+          if (rready_low_left > 0) begin
+            rready_low_left = rready_low_left - 1;
+            resend_ready <= 1'b0;
+          end else if ($urandom_range(99) >= rready_percent) begin
+            rready_low_left = $urandom_range(rready_longest - 1);
+            resend_ready <= 1'b0;
+          end else begin
+            resend_ready <= 1'b1;
+          end
         end
-      end
-    endcase
+      endcase
+    end
 
-    if (checking) begin
+    // In a capture the DMA port is open and the core domain gets exactly two clock pulses, which the bench
+    // cannot see. A beat counts as taken when the beat offered changes or tvalid falls.
+    if (checking && capture_watch) begin
+      if (capture_prev_valid && (dma_axis_tvalid !== 1'b1 || dma_axis_tdata !== prev_dma_data ||
+                                 dma_axis_tkeep !== prev_dma_keep || dma_axis_tuser !== prev_dma_user ||
+                                 dma_axis_tlast !== prev_dma_last)) begin
+        capture_taken += 1;
+        last_activity = core_cycle;
+        if (trace) begin
+          $display("dma %0d (capture): stream %0d line %0d offset %0d tkeep %08h tlast %0d", core_cycle,
+                   prev_dma_user[4:0], prev_dma_user[20:5], prev_dma_user[36:21], prev_dma_keep, prev_dma_last);
+        end
+        check_beat(prev_dma_data, prev_dma_keep, prev_dma_user, prev_dma_last);
+      end
+      capture_prev_valid = dma_axis_tvalid === 1'b1;
+    end
+
+    if (checking && !capture_watch) begin
       // outputs held until taken
       if (prev_dma_wait && !core_reset_seen) begin
         if (!dma_axis_tvalid) begin
@@ -1011,6 +1039,10 @@ module gvrx_tb;
           tready_low_left = 0;
         end
         REC_RREADY: begin
+          for (int i = 0; i < int'(data[31:16]); i++) begin
+            drive_idle();
+            @(posedge rx_clk);
+          end
           rready_mode = int'(arg);
           rready_percent = int'(data[7:0]);
           rready_longest = int'(data[15:8]);
@@ -1029,10 +1061,17 @@ module gvrx_tb;
           end
         end
         REC_RESET: begin
-          // assert with the DMA stalled, drive the frame's tail while held, release after the minimum length
+          // pause the receive side if asked, assert with the DMA stalled unless it is to keep running, drive the
+          // frame's tail while held, release after the minimum length
           which = int'(arg);
           tail = int'(data[15:8]);
-          tready_mode = READY_LOW;
+          for (int i = 0; i < int'(data[23:16]); i++) begin
+            drive_idle();
+            @(posedge rx_clk);
+          end
+          if (!data[24]) begin
+            tready_mode = READY_LOW;
+          end
           if (which == 1) begin
             held_dma_pending = dma_axis_tvalid === 1'b1;
             held_dma_data = dma_axis_tdata;
@@ -1074,12 +1113,79 @@ module gvrx_tb;
           dma_axis_tready <= 1'b1;
           resend_ready <= 1'b1;
         end
+        REC_CAPTURE: begin
+          capture(index, int'(arg));
+        end
         default: begin
           fail($sformatf("unknown stimulus record %0d at %0d", op, index));
         end
       endcase
       index += 1;
     end
+  endtask
+
+  // One capture with scan_clk parked low. Both ports stall and scan_mode rises with scan_en low, which stops
+  // both domains after their synchronizers without a shift edge. The record's beat is then offered on the MAC
+  // port and tready is held high. scan_en rises and falls, and each controller passes exactly two pulses of its
+  // fast clock: the receive side takes the beat twice and the DMA port gives up exactly `transfers` beats.
+  // scan_mode then falls. scan_clk stays low from 20 ns before to 40 ns after every change.
+  task automatic capture(int index, int transfers);
+    logic [311:0] record;
+    int nbytes;
+    int saved_tready;
+    int saved_rready;
+    if (!scan_park) begin
+      fail("capture without scan_clk parked low");
+      return;
+    end
+    record = stim[index];
+    nbytes = int'(record[263:256]);
+    saved_tready = tready_mode;
+    saved_rready = rready_mode;
+
+    // stall both ports, then stop both domains
+    drive_idle();
+    capture_hold = 1'b1;
+    dma_axis_tready <= 1'b0;
+    resend_ready <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    scan_mode <= 1'b1;
+    #40;
+
+    // watch the DMA port, then offer the beat and open the port while nothing is clocked
+    capture_taken = 0;
+    capture_prev_valid = dma_axis_tvalid === 1'b1;
+    capture_watch = 1'b1;
+    $display("%s: capture at core cycle %0d, DMA beat offered %0d", test_name, core_cycle, capture_prev_valid);
+    rx_axis_tdata <= record[255:0];
+    rx_axis_tkeep <= (nbytes >= 32) ? 32'hFFFF_FFFF : ((32'h1 << nbytes) - 32'h1);
+    rx_axis_tlast <= record[264];
+    rx_axis_tuser <= record[265];
+    rx_axis_tvalid <= 1'b1;
+    stim_cycle[index] = core_cycle;
+    dma_axis_tready <= 1'b1;
+
+    // load the pulse counters, then capture
+    scan_en <= 1'b1;
+    #40;
+    scan_en <= 1'b0;
+    #40;
+    drive_idle();
+    dma_axis_tready <= 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    capture_watch = 1'b0;
+    if (capture_taken != transfers) begin
+      fail($sformatf("%0d DMA beats taken in a capture, expected %0d (one a capture pulse)", capture_taken, transfers));
+    end
+
+    // back to the functional clocks and the ready modes of before
+    scan_mode <= 1'b0;
+    #40;
+    tready_mode = saved_tready;
+    rready_mode = saved_rready;
+    capture_hold = 1'b0;
+    @(posedge rx_clk);
   endtask
 
   initial begin
@@ -1137,6 +1243,22 @@ module gvrx_tb;
     // reset both domains longer than the minimum, then start
     rx_rst_n = 1'b0;
     core_rst_n = 1'b0;
+
+    // A scan run first shifts a few scan_clk edges in reset and then parks scan_clk low for good. Both domains
+    // must then run on their fast clocks, which a scan gate that held its last shift level would stop.
+    if (params[42] != 0) begin
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (int'(params[42])) @(posedge scan_clk);
+      @(negedge scan_clk);
+      scan_park = 1'b1;
+      #20;
+      scan_en = 1'b0;
+      #40;
+      scan_mode = 1'b0;
+      #40;
+      $display("%s: %0d shift edges in reset, scan_clk parked low", test_name, params[42]);
+    end
     checking = 1'b1;
     repeat (20) @(posedge rx_clk);
     rx_rst_n <= 1'b1;
