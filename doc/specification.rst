@@ -653,6 +653,9 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
        state, with an access in the first cycle after each reset ends.
    * - ``widths``
      - Line widths that are not a multiple of 16, in every format, and short lines.
+   * - ``scan``
+     - Shift edges while both resets are held, then traffic with ``scan_clk`` parked low, and one capture in
+       mid-traffic in which exactly two DMA beats are taken and the MAC beat on offer is taken twice.
 
 Two Murphi models (``make model``, run with rumur outside CI) check the tracker's rules and the context pipeline. The
 runner ``model/murphi/run.sh`` fails on any error or on a run longer than five minutes, and with ``--literal`` it also
