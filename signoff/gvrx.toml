@@ -5,9 +5,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/gvrx.v"
-odb = "build/flow/final/gvrx.odb"
-gds = "build/flow/final/gvrx.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # timing modes
 [[mode]]

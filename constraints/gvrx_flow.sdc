@@ -1,0 +1,4 @@
+# GVRX implementation constraints
+
+set gvrx_mode flow
+source constraints/gvrx_common.sdc

@@ -1,0 +1,4 @@
+# GVRX scan shift constraints
+
+set gvrx_mode shift
+source constraints/gvrx_common.sdc

@@ -1,0 +1,57 @@
+# GVRX flow settings
+
+# Kit
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set threshold_flavors {L R SL}
+set macro_masters {fakeregfile_32x46 fakeram_32x46 fakeram_256x128}
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Cells the flow never adds
+# Keep the platform's exclusions and add DFFHQx4, which has no scan twin, and clock gates, which come from the RTL.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQ*x4_ASAP7*}
+
+# Build folder, relative to the project root
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+
+# Floorplan: core outline from the first synthesis
+# Cell and scan areas are the first synthesis's 8,275 um2 and the 1,106 um2 that the scan swap added.
+set planned_cell_area 8275.0
+set planned_scan_area 1106.0
+set planned_growth 1.18
+set target_utilization 0.54
+set core_aspect 1.6
+set core_margin 2.16
+
+# Floorplan: macro placement
+set macro_halo 2.0
+set fifo_center_fraction 0.2
+set fifo_channel 8.0
+set fifo_gap 4.0
+set context_center {0.37 0.35}
+set context_channel 6.0
+set context_gap 4.0
+set line_channel 16.0
+set line_back_gap 4.0
+set line_east_margin 6.0
+set channel_max_density 60
+
+# Floorplan: taps
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Placement
+set place_density 0.60
+set place_density_margin 0.10
+
+# Placement repair
+set max_fanout 32
+set setup_margin 10
