@@ -8,7 +8,7 @@ JOBS     ?= 8
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL      := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint cases bench mutants coverage model occ early ci signoff clean
+.PHONY: all lint cases bench mutants coverage model occ flow placed early checks ci signoff clean
 
 all: lint bench
 
@@ -44,6 +44,27 @@ model:
 # clock controller simulation
 occ:
 	bash tests/occ/run.sh
+
+# physical flow through detailed placement
+flow placed:
+	$(MAKE) -f flow/Makefile placed THREADS=$(JOBS)
+	$(MAKE) -f flow/Makefile check
+
+# constraints and taps on the placed database
+early: placed
+	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early
+
+# own checks that run on the RTL
+checks:
+	$(PYTHON) scripts/reset_xsim.py
+	$(PYTHON) scripts/latency_check.py
+	bash tests/occ/run.sh
+
+# continuous integration: the RTL checks, the flow through placement and the early sign-off
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff/ci
+	$(MAKE) early
+	$(MAKE) checks
 
 clean:
 	rm -rf $(BUILD)/*

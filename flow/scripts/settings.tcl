@@ -18,7 +18,8 @@ if {[info exists ::env(FLOW_DIR)]} {
 }
 
 # Floorplan: core outline from the first synthesis
-# Cell and scan areas are the first synthesis's 8,275 um2 and the 1,106 um2 that the scan swap added.
+# The cell area lies between the first synthesis's flat (7,826 um2) and hierarchical (8,637 um2) counts, and the
+# scan area is what the scan swap added to it.
 set planned_cell_area 8275.0
 set planned_scan_area 1106.0
 set planned_growth 1.18
