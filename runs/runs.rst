@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Slacks are the worst at the slow corner (SS, 0.63 V, 100 C) in the functional mode, in ps; before the clock tree they
+are with ideal clocks and placement parasitics. Hold is at the fast corner. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS core_clk
+     - WNS rx_clk
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Utilization
+   * - r01
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,826
+     - 
+   * - r02
+     - detailed placement, 203.04 x 126.90 um
+     - +6.0
+     - +1,020.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,206
+     - 61.6%
+   * - r03
+     - RTL bench, peak rate
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r04
+     - detailed placement, 228.10 x 142.56 um
+     - +6.5
+     - +1,113.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,084
+     - 48.4%
