@@ -8,7 +8,7 @@ JOBS     ?= 8
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL      := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint cases bench mutants coverage model occ flow placed early checks ci signoff clean
+.PHONY: all lint cases bench mutants coverage model occ flow placed final early checks ci signoff clean
 
 all: lint bench
 
@@ -49,6 +49,17 @@ occ:
 flow placed:
 	$(MAKE) -f flow/Makefile placed THREADS=$(JOBS)
 	$(MAKE) -f flow/Makefile check
+
+# clock trees, routing, ECO, GDS and views
+final:
+	$(MAKE) -f flow/Makefile -f flow/backend.mk final THREADS=$(JOBS)
+
+# whole sign-off and the own checks on the final layout
+signoff: final
+	signoff run $(CONFIG) -j $(JOBS)
+	$(MAKE) checks
+	openroad -python -no_init -exit scripts/check_design.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/scan_chains.txt
+	CLOCK_DB=$(BUILD)/flow/final.odb openroad -no_init -exit scripts/clock_report.tcl
 
 # constraints and taps on the placed database
 early: placed

@@ -58,3 +58,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - not run
      - 9,084
      - 48.4%
+   * - r05
+     - GDS, 203.04 x 126.90 um
+     - +0.3
+     - +1,072
+     - 0
+     - +9.4
+     - 0
+     - 1
+     - 9,765
+     - 63.7%

@@ -1,0 +1,43 @@
+# GVRX flow from placement to GDS
+# Read after flow/Makefile: make -f flow/Makefile -f flow/backend.mk final
+
+# Inputs of each stage
+INPUTS_cts   = $(FLOW_DIR)/placed.odb flow/scripts/cts.tcl $(SESSION)
+INPUTS_route = $(FLOW_DIR)/cts.odb flow/scripts/route.tcl $(SESSION)
+INPUTS_eco   = $(FLOW_DIR)/route.odb flow/scripts/eco.tcl $(SESSION)
+INPUTS_final = $(FLOW_DIR)/eco.odb flow/scripts/final.tcl $(SESSION)
+
+BACKEND_STAGES = cts route eco final
+
+.PHONY: $(BACKEND_STAGES)
+cts:   $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco:   $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.gds
+
+# Order the hashing after the stage that makes each input
+$(FLOW_DIR)/cts.inputs:   $(FLOW_DIR)/placed.odb
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/eco.inputs:   $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco.odb
+
+# Run each stage
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	@echo "Running clock tree"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log | grep -A20 "^tree \|^slack \|^stage "
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
+	@echo "Running routing"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log | grep -A20 "slack \|^stage "
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+	@echo "Running timing ECO"
+	FLOW_DIR=$(FLOW_DIR) ECO_EXTRACT=1 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco_extract.log | grep "^Wrote"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log | grep -A20 "slack \|^stage "
+
+# Write the final views, then each corner's timing view in a session of its own
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.inputs
+	@echo "Running final views"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log | grep -A20 "slack \|^stage \|^Wrote"
+	FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=slow $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/final_slow.log | grep "^Wrote"
+	FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=fast $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/final_fast.log | grep "^Wrote"

@@ -1,0 +1,132 @@
+# GVRX timing ECO on the routed design
+
+source flow/scripts/settings.tcl
+
+# Extract the routed parasitics in a session of its own
+# Extraction drops the router's patches from the database, so this session writes only the SPEF.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  source flow/scripts/open.tcl
+  read_db $flow_dir/route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $flow_dir/route.spef
+  puts "Wrote $flow_dir/route.spef"
+  exit
+}
+
+set stage_input $flow_dir/route.odb
+source flow/scripts/open.tcl
+set block [ord::get_db_block]
+
+# Read the routed parasitics at both corners
+read_spef -corner slow $flow_dir/route.spef
+read_spef -corner fast $flow_dir/route.spef
+
+# Read the constraints of the built tree
+set ::clock_tree_built 1
+read_sdc constraints/gvrx_flow.sdc
+
+# Give scan_en two periods from the launch at the mean register arrival
+# Its input delay counts from a register's clock pin while the bound ignores the capture latency, so the mean
+# arrival is added back. Two periods suffice because the controllers pass no capture pulse until their two-stage
+# synchronizers have seen scan_en fall, and sign-off holds scan_en constant in every mode.
+set_max_delay -ignore_clock_latency [expr {2 * 888.89 + [mean_clock_arrival core_clk_root slow]}] -from [get_ports scan_en]
+
+# Report slack per clock at both corners
+proc report_slack {step} {
+  foreach clock {core_clk_root rx_clk_root} {
+    foreach {corner side} {slow max fast min} {
+      set paths [find_timing_paths -path_group $clock -path_delay $side -corner $corner -sort_by_slack]
+      if {[llength $paths]} {
+        puts [format "%s slack %s %s %s %.1f" $step $clock $corner $side [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  puts [format "%s tns_slow %.1f" $step [total_negative_slack -corner slow -max]]
+}
+report_slack routed
+
+# Leave a clean routed design as it is
+set hold_margin 5
+set setup_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+set hold_slack [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast" $setup_slack $hold_slack]
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+  puts "No repair needed"
+  finish_stage eco 0
+  exit
+}
+
+# Record every cell and its master, to tell the repairs apart afterwards
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair setup and hold on the extracted parasitics
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+remove_fillers
+global_route -start_incremental
+if {$setup_slack < 0} {
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+}
+# Keep what the hold repair inserted even when it reaches its buffer limit (RSZ-0060)
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
+  puts "Hold repair stopped: $message"
+}
+
+# Legalize with every unchanged cell locked, so only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO cells: [llength $changed]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Drop the wiring of every net on a changed cell, so the router rebuilds it
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets to reroute: [llength $nets]"
+global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+
+# Route the changes in detail
+detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20
+
+# Fill the rows again
+# Each row takes fill of its own threshold flavor, so every flavor's fill is offered.
+set fill_masters {}
+foreach flavor $threshold_flavors {
+  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
+check_placement
+global_connect
+
+finish_stage eco 0

@@ -13,8 +13,8 @@ macros and an on-chip clock controller per fast clock for scan shift and at-spee
 Cells by unit (run r04): rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
 line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey.
 
-**GVRX is not signed off.** The design has been placed on its floorplan; the clock trees, routing and a whole
-sign-off run are still open (see `signoff/pending`).
+**GVRX is not signed off.** It is placed on its resized floorplan (r04) and was routed to GDS once on the plan's
+first outline (r05); routing on the resized outline and a whole sign-off run are open (see `signoff/pending`).
 
 ## Targets and results
 
@@ -22,9 +22,9 @@ sign-off run are still open (see `signoff/pending`).
 |---|---|---|---|
 | `core_clk` setup, SS, all modes | 888.89 ps period | +6.5 ps placed, ideal clocks | r04 |
 | `rx_clk` setup, SS, all modes | 2,482.44 ps period | +1,113.3 ps placed, ideal clocks | r04 |
-| Hold, SS and FF, all modes | 0 ps slack | not run | |
-| Insertion delay per fast clock | 350 ps | not run (no clock tree yet) | |
-| Skew per domain, every mode | 80 ps | not run | |
+| Hold, FF, functional mode | 0 ps slack | +9.4 ps routed, flow extraction, first outline | r05 |
+| Insertion delay per fast clock | 350 ps | core 305 ps, rx 226 ps at SS, functional mode | r05 |
+| Skew per domain, every mode | 80 ps | core 64 ps with SRAMs, rx 30 ps, functional mode only | r05 |
 | Utilization in a 1.6:1 core | 54% routed | 48.4% placed (228.10 x 142.56 um) | r04 |
 | SLVT share | 35% of cells | 5.1% placed | r04 |
 | Signal layers | M1 to M7 | M2 to M7 | r04 |
@@ -50,6 +50,8 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own checks |
 | `make bench` | The testbench's twelve runs on the RTL |
+| `make final` | Clock trees, routing, ECO, GDS, netlist, LEF and Liberty views into `build/flow/` |
+| `make signoff` | `make final`, the whole `signoff` run and the own checks on the final layout |
 | `make placed` | Synthesis, floorplan, power grid, scan swap, placement, chain stitching and repair into `build/flow/` |
 | `make checks` | Four-state reset simulation, FIFO-read-to-write latency, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
