@@ -54,12 +54,25 @@ flow placed:
 final:
 	$(MAKE) -f flow/Makefile -f flow/backend.mk final THREADS=$(JOBS)
 
-# whole sign-off and the own checks on the final layout
+# whole sign-off, then the own checks on the final layout
+# Every check runs even when an earlier one fails, and the target fails at the end if any did.
+OWN_MISSES := $(BUILD)/signoff/own_misses
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS)
-	$(MAKE) checks
-	openroad -python -no_init -exit scripts/check_design.py $(BUILD)/flow/final.odb --chains $(BUILD)/flow/scan_chains.txt
-	CLOCK_DB=$(BUILD)/flow/final.odb openroad -no_init -exit scripts/clock_report.tcl
+	mkdir -p $(BUILD)/signoff
+	rm -f $(OWN_MISSES)
+	signoff run $(CONFIG) -j $(JOBS) || echo "signoff run" >> $(OWN_MISSES)
+	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/flow/final.v --chains $(BUILD)/flow/scan_chains.txt \
+	  --work $(BUILD)/scan_shift || echo "scan_shift" >> $(OWN_MISSES)
+	$(PYTHON) scripts/reset_xsim.py || echo "reset_xsim" >> $(OWN_MISSES)
+	$(PYTHON) scripts/latency_check.py || echo "latency_check" >> $(OWN_MISSES)
+	bash tests/occ/run.sh || echo "occ" >> $(OWN_MISSES)
+	openroad -python -no_init -exit scripts/check_design.py $(BUILD)/flow/final.odb \
+	  --chains $(BUILD)/flow/scan_chains.txt || echo "check_design" >> $(OWN_MISSES)
+	CLOCK_DB=$(BUILD)/flow/final.odb CLOCK_SPEF=$(BUILD)/flow/final.spef \
+	  openroad -no_init -exit scripts/clock_report.tcl || echo "clock_report" >> $(OWN_MISSES)
+	openroad -no_init -exit -threads 1 scripts/scan_enable_timing.tcl || echo "scan_enable_timing" >> $(OWN_MISSES)
+	@if [ -s $(OWN_MISSES) ]; then echo "make signoff: FAIL in $$(paste -sd, $(OWN_MISSES))"; exit 1; fi
+	@echo "make signoff: sign-off and own checks passed"
 
 # constraints and taps on the placed database
 early: placed

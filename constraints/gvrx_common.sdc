@@ -141,8 +141,10 @@ if {$gvrx_mode eq "shift"} {
 if {$gvrx_mode eq "flow"} {
   # Launch scan_en at core_clk in the flow
   set_input_delay {*}$core_outside 0 [get_ports scan_en]
-  # Bound scan_en to one core_clk period in the flow, because its tree must settle though sign-off holds it constant.
-  set_max_delay -ignore_clock_latency 888.89 -from [get_ports scan_en]
+  # Bound scan_en to two core_clk periods in the flow, capture latency included, because its tree must settle though
+  # sign-off holds it constant. Two periods suffice because the controllers pass no capture pulse until their
+  # two-stage synchronizers have seen scan_en fall.
+  set_max_delay 1777.78 -from [get_ports scan_en]
   # Skip hold from scan_en in the flow, because sign-off holds it constant in every mode.
   set_false_path -hold -from [get_ports scan_en]
 }

@@ -114,8 +114,11 @@ low for at least six periods of each fast clock (14.9 ns for ``rx_clk``) so that
 capture therefore takes one ``scan_en`` fall, at least 40 ns of ``scan_clk`` low, and one ``scan_en`` rise before
 shifting resumes.
 
-The timing of ``scan_en`` to every SE pin, checked without case analysis, is not yet covered by the flow and remains
-open.
+Sign-off holds ``scan_en`` constant in each mode, so its own timing is checked apart. The flow constraints leave it
+free and bound it to two ``core_clk`` periods (1,777.78 ps) from a launch at the mean register clock arrival to
+every SE pin, capture latency included, and ``scripts/scan_enable_timing.tcl`` times that bound on the routed layout
+at the slow corner. Two periods are enough because neither controller passes a capture pulse until its two-stage
+synchronizer has seen ``scan_en`` fall. On the shift side, the 40 ns of ``scan_clk`` low after each change is far longer.
 
 Views
 =====

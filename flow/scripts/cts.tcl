@@ -162,12 +162,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/gvrx_flow.sdc
 
-# Give scan_en two periods from the launch at the mean register arrival
-# Its input delay counts from a register's clock pin while the bound ignores the capture latency, so the mean
-# arrival is added back. Two periods suffice because the controllers pass no capture pulse until their two-stage
-# synchronizers have seen scan_en fall, and sign-off holds scan_en constant in every mode.
-set_max_delay -ignore_clock_latency [expr {2 * 888.89 + [mean_clock_arrival core_clk_root slow]}] -from [get_ports scan_en]
-
 # Free the hold cells, which the platform bars with every *xp* cell
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 

@@ -52,6 +52,7 @@ set pin_layer_vertical M5
 # Placement
 set place_density 0.60
 set place_density_margin 0.10
+set controller_size 6.0
 
 # Placement repair
 set max_fanout 32
