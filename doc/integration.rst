@@ -63,11 +63,11 @@ Resets
 ======
 
 Both resets are active low and asynchronous at the pins, and are synchronized inside. Each must be held low for at
-least 40 ns with both clocks running. This clears the synchronizers and the FIFO pointers on both sides with about four
+least 16 ``rx_clk`` periods (39.7 ns) with both clocks running. This clears the synchronizers and the FIFO pointers on both sides with about four
 times the margin the design needs.
 
 The clock controllers have no reset. Hold ``scan_mode`` low from power-up, which forces each controller to pass its
-fast clock. Up to three fast edges are lost while a controller settles, so count the 40 ns of the first reset from the
+fast clock. Up to three fast edges are lost while a controller settles, so count the 16 periods of the first reset from the
 time both clocks run.
 
 * ``rx_rst_n`` alone clears the receive side, the stream map and the payload FIFO, and the core side ends the packet in

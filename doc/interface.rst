@@ -29,7 +29,7 @@ Every valid/ready output holds its valid and its data stable until the handshake
      - in
      - 1
      - async
-     - Active-low reset of the core side, at least 40 ns.
+     - Active-low reset of the core side, at least 16 ``rx_clk`` periods (39.7 ns).
    * - ``rx_clk``
      - in
      - 1
@@ -39,7 +39,7 @@ Every valid/ready output holds its valid and its data stable until the handshake
      - in
      - 1
      - async
-     - Active-low reset of the receive side, at least 40 ns.
+     - Active-low reset of the receive side, at least 16 ``rx_clk`` periods (39.7 ns).
    * - ``scan_clk``
      - in
      - 1
@@ -420,4 +420,4 @@ are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. The FIFO is em
 packet in flight. Every stream must be configured again with ``OP_STREAM``. The stream map is kept, and commands
 already in the configuration queue enter the FIFO after the reset.
 
-Each reset must be held low for at least 40 ns with both clocks running.
+Each reset must be held low for at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running.

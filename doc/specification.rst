@@ -391,9 +391,9 @@ The minimum length of each reset follows from the FIFO. Each side clears its poi
 cleared pointer must then cross the other side's two-flop synchronizer (up to three edges of that side) and reach its
 registered free or available count (one more edge) before that side leaves reset. The slow case is the read pointer
 seen on the ``rx_clk`` side: 0.89 ns + 3 x 2.48 ns + 2.48 ns = 10.8 ns. The release adds two more edges in each domain,
-and every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 40 ns (16
-``rx_clk`` periods, 45 ``core_clk`` periods) with both clocks running, which covers that path about four times. At
-power-up the clock controllers lose up to three fast edges (see Clocking), so the 40 ns count from the time both clocks
+and every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 16 ``rx_clk``
+periods (39.7 ns) with both clocks running, which covers that path about four times. At
+power-up the clock controllers lose up to three fast edges (see Clocking), so the 16 periods count from the time both clocks
 run with ``scan_mode`` low.
 
 Clocking

@@ -478,12 +478,27 @@ def reset_case(name, seed, which):
         (20, MONO12PACKED, 64, 301, 1000),
     ]
 
-    def configure_all():
+    ports = {stream: port_of(stream) for stream, _, _, _, _ in setups}
+    moved = setups[0][0]
+
+    def configure_all(mapped=()):
         for stream, fmt, width, payload, _ in setups:
-            case.configure(stream, fmt, width, payload, port_of(stream))
+            if stream in mapped:
+                case.send(stream_frame(stream, fmt, width, payload))
+                case.idle(16)
+            else:
+                case.configure(stream, fmt, width, payload, ports[stream])
 
     def blocks():
-        return [case.block(port_of(s), f, w, height_for(w, n), p) for s, f, w, p, n in setups]
+        return [case.block(ports[s], f, w, height_for(w, n), p) for s, f, w, p, n in setups]
+
+    def first_access():
+        """Move the first stream to a new port with a frame whose first beat comes in the first rx_clk cycle
+        after the synchronizers release; only that frame maps the port, so the stream's next block shows it."""
+        ports[moved] += 1
+        case.send(map_frame(moved, ports[moved], 1))
+        case.idle(40)
+        configure_all(mapped=(moved,))
 
     configure_all()
     interleave(case, [(block, None) for block in blocks()])
@@ -511,9 +526,9 @@ def reset_case(name, seed, which):
         else:
             send_step(case, second, 2)
             case.send(third.leader(), block=third, reset_at=1, reset_which=which)
+        # the synchronizers drop both beats of this frame, which come on the two release edges
         case.send(map_frame(setups[0][0], port_of(setups[0][0]), 1), apply=False)
-        case.idle(40)
-        configure_all()
+        first_access()
         case.wait(quiet=600)
 
         # traffic after the reset, with a gap so that a request follows it too
@@ -531,8 +546,8 @@ def reset_case(name, seed, which):
     block = case.block(port_of(flow_stream), MONO8, 256, 16, 1024)
     send_block(case, block, ["L", 1])
     case.send(block.payload(2), block=block, reset_at=21, reset_which=which, reset_pause=40, reset_ready=True)
-    case.idle(40)
-    configure_all()
+    case.idle(2)
+    first_access()
     case.configure(flow_stream, MONO8, 256, 1024, port_of(flow_stream))
     case.wait(quiet=600)
     send_block(case, case.block(port_of(flow_stream), MONO8, 256, 8, 1024))
@@ -546,8 +561,8 @@ def reset_case(name, seed, which):
     case.idle(16)
     case.send(stream_frame(spare_stream, MONO8, 64, 256))
     case.reset(which, pause=12)
-    case.idle(40)
-    configure_all()
+    case.idle(2)
+    first_access()
     case.wait(quiet=600)
     send_block(case, case.block(port_of(spare_stream), MONO8, 64, 8, 256))
     first, second, third = blocks()

@@ -185,6 +185,7 @@ module gvrx_tb;
   int release_record = -1;
   bit dma_first_pending = 1'b0;
   bit resend_first_pending = 1'b0;
+  bit held_capture = 1'b0;
   bit held_dma_pending = 1'b0;
   logic [255:0] held_dma_data = '0;
   logic [31:0] held_dma_keep = '0;
@@ -918,6 +919,18 @@ module gvrx_tb;
                        dma_axis_tvalid, resend_valid));
       end
 
+      // Capture the beat and request offered at a receive reset
+      if (held_capture) begin
+        held_capture = 1'b0;
+        held_dma_pending = dma_axis_tvalid === 1'b1;
+        held_dma_data = dma_axis_tdata;
+        held_dma_keep = dma_axis_tkeep;
+        held_dma_user = dma_axis_tuser;
+        held_dma_last = dma_axis_tlast;
+        held_resend_pending = resend_valid === 1'b1;
+        held_resend_data = resend_data;
+      end
+
       // transfers
       if (dma_axis_tvalid === 1'b1 || resend_valid === 1'b1) begin
         last_activity = core_cycle;
@@ -1072,15 +1085,7 @@ module gvrx_tb;
           if (!data[24]) begin
             tready_mode = READY_LOW;
           end
-          if (which == 1) begin
-            held_dma_pending = dma_axis_tvalid === 1'b1;
-            held_dma_data = dma_axis_tdata;
-            held_dma_keep = dma_axis_tkeep;
-            held_dma_user = dma_axis_tuser;
-            held_dma_last = dma_axis_tlast;
-            held_resend_pending = resend_valid === 1'b1;
-            held_resend_data = resend_data;
-          end
+          held_capture = which == 1;
           if ((which & 1) != 0) begin
             rx_rst_n <= 1'b0;
           end
@@ -1099,7 +1104,9 @@ module gvrx_tb;
             end
           end
 
-          // release, with ready high and the next record in the first cycle after
+          // Release, with the next record in the first cycle after. Both ready inputs rise at the next core_clk
+          // edge: driven from here, a change can fall in the time step of a core_clk edge and be seen there by
+          // the checks but not by the design.
           if ((which & 2) != 0) begin
             release_record = index;
             dma_first_pending = 1'b1;
@@ -1110,8 +1117,6 @@ module gvrx_tb;
           core_rst_n <= 1'b1;
           tready_mode = READY_HIGH;
           rready_mode = READY_HIGH;
-          dma_axis_tready <= 1'b1;
-          resend_ready <= 1'b1;
         end
         REC_CAPTURE: begin
           capture(index, int'(arg));
