@@ -65,6 +65,7 @@ signoff: final
 	  --work $(BUILD)/scan_shift || echo "scan_shift" >> $(OWN_MISSES)
 	$(PYTHON) scripts/reset_xsim.py || echo "reset_xsim" >> $(OWN_MISSES)
 	$(PYTHON) scripts/latency_check.py || echo "latency_check" >> $(OWN_MISSES)
+	$(PYTHON) scripts/peak_rate.py || echo "peak_rate" >> $(OWN_MISSES)
 	bash tests/occ/run.sh || echo "occ" >> $(OWN_MISSES)
 	openroad -python -no_init -exit scripts/check_design.py $(BUILD)/flow/final.odb \
 	  --chains $(BUILD)/flow/scan_chains.txt || echo "check_design" >> $(OWN_MISSES)
@@ -82,6 +83,7 @@ early: placed
 checks:
 	$(PYTHON) scripts/reset_xsim.py
 	$(PYTHON) scripts/latency_check.py
+	$(PYTHON) scripts/peak_rate.py
 	bash tests/occ/run.sh
 
 # continuous integration: the RTL checks, the flow through placement and the early sign-off
