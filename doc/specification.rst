@@ -496,8 +496,33 @@ sized from the expected routed area.
    * - Total at 54%: 13,811 / 0.54
      - 25,576
 
-At 1.6:1 that gives 202 x 126 um, or 199 x 124 um at 8% growth and 206 x 129 um at 24%. The first cut takes
-203 x 127 um. The outline is recomputed from the first routed area and fixed at RTL freeze.
+At 1.6:1 that gives 202 x 126 um, or 199 x 124 um at 8% growth and 206 x 129 um at 24%. The first cut took
+203 x 127 um, which placed at 61.6% (run r02). The outline was then resized from the first synthesis to
+228.10 x 142.56 um (r04), and routed once at that size (r06).
+
+RTL freeze
+----------
+
+The RTL is frozen, and the outline is fixed from the routed area of run r06:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Routed cells, taps and macros (r06, before fill)
+     - 16,400 um2
+   * - Core at 54%, 1.6:1
+     - 220.44 x 137.77 um, rounded to 220.32 x 137.70 um (4,080 sites, 510 rows)
+   * - Core margin
+     - 2.16 um on every side
+   * - Die
+     - 224.64 x 142.02 um
+   * - ``die_area_um2``
+     - 31,903
+
+A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
 The macros are placed by data flow:
 
@@ -507,11 +532,13 @@ The macros are placed by data flow:
   east toward the read side. The write data crosses them on M5 to M7.
 * The middle holds ``core_fetch``, the four context macros next to the residue loop, and ``packet_tracker`` near the
   resend pins on the south edge.
-* The east half holds the four line buffers as two mirrored pairs flush against the north edge (84 of the 127 um), each
+* The east half holds the four line buffers as two mirrored pairs flush against the north edge (84 of the 138 um), each
   pair with its pin edges facing a shared channel for its write and read registers. ``unpack`` and ``compact`` fill the
   band south of them, centred under the channels, and ``dma_out`` runs along the east edge.
-* The ``core_clk`` controller sits at the southwest corner. A trunk of placed buffers on M6 and M7 with a non-default
-  rule runs from it to the centre of the core-domain sinks, and the tree is built below its taps.
+* The ``core_clk`` controller sits on the south edge about 40 um east of the ``core_clk`` pin at the southwest corner,
+  where placement puts it. At the corner itself its trunk put the core insertion at 348 ps before routing, against
+  332 ps from there. A strong buffer at the controller drives the trunk to the root of the tree in the middle of the
+  core-domain sinks, and a trunk longer than 160 um gets evenly spaced repeaters.
 
 Every macro has its pins on its left edge on M4 and blocks M1 to M4. Signals route on M1 to M7. The power grid uses M1
 rails and straps up to M9, with the supply pins on M9.

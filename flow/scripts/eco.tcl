@@ -90,22 +90,62 @@ foreach inst [$block getInsts] {
 }
 
 # Drop the wiring of every net on a changed cell, so the router rebuilds it
-set nets {}
+set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-      lappend nets $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
     }
   }
 }
-foreach net $nets {
+set changed_nets [dict size $nets]
+
+# Drop the wiring of the nets on each changed cell's neighbours too
+# The router otherwise stops on an untouched neighbour whose pin lost its access point beside a new cell (DRT-1231).
+set bin [ord::microns_to_dbu 5.0]
+set reach [ord::microns_to_dbu $eco_neighbour_reach]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins [list $bx $by]]} {
+        continue
+      }
+      foreach other [dict get $bins [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Nets to reroute: [llength $nets]"
+puts "Nets to reroute: $changed_nets on changed cells, [expr {[dict size $nets] - $changed_nets}] on their neighbours"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
 # Route the changes in detail

@@ -45,7 +45,7 @@ if {$count(fakeregfile_32x46) != 6 || $count(fakeram_32x46) != 4 || $count(faker
   error "expected 6 FIFO, 4 context and 4 line-buffer macros"
 }
 
-# Size the core for the target utilization at the planned cell area
+# Check the frozen outline against the site grid
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_master [$lib findSite $site]
@@ -53,9 +53,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / 1e3}]
 set row_height [expr {[$site_master getHeight] / 1e3}]
-set core_area [expr {(($planned_cell_area + $planned_scan_area) * $planned_growth + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "core side $length um is not a multiple of $step um"
+  }
+}
 set core_x [expr {$core_margin}]
 set core_y [expr {$core_margin}]
 set cell_area 0.0
@@ -64,8 +66,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
   }
 }
-puts [format "Core: %.2f x %.2f um for %.0f um2 of planned cells, against %.0f um2 synthesized" \
-  $core_width $core_height $planned_cell_area $cell_area]
+puts [format "Core: %.2f x %.2f um, %.0f um2 of synthesized cells and %.0f um2 of macros" \
+  $core_width $core_height $cell_area $macro_area]
 
 # Create the rows and tracks
 initialize_floorplan -site $site \

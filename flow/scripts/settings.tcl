@@ -17,14 +17,13 @@ if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir $::env(FLOW_DIR)
 }
 
-# Floorplan: core outline from the first synthesis
-# The cell area lies between the first synthesis's flat (7,826 um2) and hierarchical (8,637 um2) counts, and the
-# scan area is what the scan swap added to it.
-set planned_cell_area 8275.0
-set planned_scan_area 1106.0
-set planned_growth 1.18
+# Floorplan: outline fixed at RTL freeze
+# The first routed run on the resized outline (r06) held 16,400 um2 of cells, taps and macros. At 54% in a 1.6:1
+# rectangle that asks for 220.44 x 137.77 um, rounded to 510 rows and 4,080 sites.
 set target_utilization 0.54
 set core_aspect 1.6
+set core_width 220.32
+set core_height 137.70
 set core_margin 2.16
 
 # Floorplan: macro placement
@@ -37,11 +36,15 @@ set context_channel 6.0
 set context_gap 4.0
 set line_channel 16.0
 set line_back_gap 4.0
-set line_east_margin 6.0
+# The strip east of the line buffers must hold a whole M5 strap pair, or the rails of its rows reach no strap.
+set line_east_margin 8.0
 set channel_max_density 60
 
 # Floorplan: taps
 set tap_distance 25
+
+# Clock tree
+set trunk_repeat_distance 160.0
 
 # Routing layers
 set signal_layers M2-M7
@@ -57,3 +60,6 @@ set controller_size 6.0
 # Placement repair
 set max_fanout 32
 set setup_margin 10
+
+# ECO
+set eco_neighbour_reach 1.0
