@@ -149,7 +149,29 @@ puts "Nets to reroute: $changed_nets on changed cells, [expr {[dict size $nets] 
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
 # Route the changes in detail
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20
+# When the router stops on a pin without an access point (DRT-1231), that pin's net loses its wiring too and the
+# routing starts again, as the untouched net's old wire can block the pin.
+set route_attempts 6
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  puts "Routing again without the wiring of [$net getName], after DRT-1231 at $pin_name"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 
 # Fill the rows again
 # Each row takes fill of its own threshold flavor, so every flavor's fill is offered.
