@@ -68,3 +68,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 1
      - 9,765
      - 63.7%
+   * - r06
+     - detailed route, 228.10 x 142.56 um (ECO stopped)
+     - -1.0
+     - +797.8
+     - -3.2
+     - +6.8
+     - 0
+     - 0
+     - 9,730
+     - 50.4%
