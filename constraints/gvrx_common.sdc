@@ -103,8 +103,13 @@ if {$gvrx_mode eq "shift"} {
 } else {
 
   # MAC receive
+  # The flow takes the shift mode's minimum of 0 ps, so that hold repair covers every mode.
   set_input_delay {*}$rx_outside -max 990 $mac_inputs
-  set_input_delay {*}$rx_outside -min 80 $mac_inputs
+  if {$gvrx_mode eq "flow"} {
+    set_input_delay {*}$rx_outside -min 0 $mac_inputs
+  } else {
+    set_input_delay {*}$rx_outside -min 80 $mac_inputs
+  }
 
   # DMA stream
   set_output_delay {*}$core_outside -max 400 $dma_outputs
@@ -131,6 +136,14 @@ if {$gvrx_mode eq "shift"} {
   set_input_delay {*}$core_outside -min 0 $test_inputs
   set_input_delay {*}$rx_outside -max 4000 -add_delay $test_inputs
   set_input_delay {*}$rx_outside -min 0 -add_delay $test_inputs
+} elseif {$gvrx_mode eq "flow"} {
+  # Time scan_in in the flow with the shift mode's minimum, so that the first stage of each chain gets hold repair.
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+  set_input_delay {*}$rx_outside -max 0 -add_delay [get_ports scan_in*]
+  set_input_delay {*}$rx_outside -min 0 -add_delay [get_ports scan_in*]
+  # Skip setup to scan_out in the flow, because its 4 ns budget belongs to scan_clk and sign-off times it in shift.
+  set_false_path -setup -to [get_ports scan_out*]
 } else {
   # Tie scan_in low outside shift, because the chains take its data only while scan_en is high.
   set_case_analysis 0 [get_ports scan_in*]

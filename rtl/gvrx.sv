@@ -44,6 +44,9 @@ module gvrx
   logic                core_peer_rst;
   logic                rx_peer_rst;
 
+  logic                dma_valid;
+  logic                resend_request;
+
   logic                fifo_wr_en;
   entry_t              fifo_wr_entry;
   logic [5:0]          fifo_wr_free;
@@ -193,7 +196,7 @@ module gvrx
     .credit_valid  (credit_valid),
     .credit_stream (credit_stream),
     .credit_count  (credit_count),
-    .resend_valid  (resend_valid),
+    .resend_valid  (resend_request),
     .resend_data   (resend_data),
     .resend_ready  (resend_ready)
   );
@@ -286,9 +289,15 @@ module gvrx
     .dma_axis_tdata  (dma_axis_tdata),
     .dma_axis_tkeep  (dma_axis_tkeep),
     .dma_axis_tuser  (dma_axis_tuser),
-    .dma_axis_tvalid (dma_axis_tvalid),
+    .dma_axis_tvalid (dma_valid),
     .dma_axis_tlast  (dma_axis_tlast),
     .dma_axis_tready (dma_axis_tready)
   );
+
+  // Hold both valids low in core reset
+  // The core reset asserts without a clock, while the valid registers clear only at an edge of the gated clock, which
+  // the controller opens a few fast edges after power-up. Gating keeps a power-up value off the ports.
+  assign dma_axis_tvalid = dma_valid && !core_rst;
+  assign resend_valid = resend_request && !core_rst;
 
 endmodule

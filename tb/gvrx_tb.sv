@@ -72,30 +72,59 @@ module gvrx_tb;
   wire resend_valid;
   logic resend_ready = 1'b0;
 
+  // Delay the driven inputs
+  // Every input reaches the design 50 ps after the bench drives it. Driven in the time step of a clock edge, an input
+  // races the clock through a gate-level netlist's controller and tree, which have no delay in simulation.
+  localparam realtime INPUT_DELAY = 0.05;
+  wire core_rst_n_pin;
+  wire rx_rst_n_pin;
+  wire scan_mode_pin;
+  wire scan_en_pin;
+  wire [31:0] scan_in_pin;
+  wire [255:0] rx_axis_tdata_pin;
+  wire [31:0] rx_axis_tkeep_pin;
+  wire rx_axis_tvalid_pin;
+  wire rx_axis_tlast_pin;
+  wire rx_axis_tuser_pin;
+  wire dma_axis_tready_pin;
+  wire resend_ready_pin;
+  assign #(INPUT_DELAY) core_rst_n_pin = core_rst_n;
+  assign #(INPUT_DELAY) rx_rst_n_pin = rx_rst_n;
+  assign #(INPUT_DELAY) scan_mode_pin = scan_mode;
+  assign #(INPUT_DELAY) scan_en_pin = scan_en;
+  assign #(INPUT_DELAY) scan_in_pin = scan_in;
+  assign #(INPUT_DELAY) rx_axis_tdata_pin = rx_axis_tdata;
+  assign #(INPUT_DELAY) rx_axis_tkeep_pin = rx_axis_tkeep;
+  assign #(INPUT_DELAY) rx_axis_tvalid_pin = rx_axis_tvalid;
+  assign #(INPUT_DELAY) rx_axis_tlast_pin = rx_axis_tlast;
+  assign #(INPUT_DELAY) rx_axis_tuser_pin = rx_axis_tuser;
+  assign #(INPUT_DELAY) dma_axis_tready_pin = dma_axis_tready;
+  assign #(INPUT_DELAY) resend_ready_pin = resend_ready;
+
   gvrx dut (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_rst_n_pin),
     .rx_clk(rx_clk),
-    .rx_rst_n(rx_rst_n),
+    .rx_rst_n(rx_rst_n_pin),
     .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .scan_mode(scan_mode_pin),
+    .scan_en(scan_en_pin),
+    .scan_in(scan_in_pin),
     .scan_out(scan_out),
-    .rx_axis_tdata(rx_axis_tdata),
-    .rx_axis_tkeep(rx_axis_tkeep),
-    .rx_axis_tvalid(rx_axis_tvalid),
-    .rx_axis_tlast(rx_axis_tlast),
-    .rx_axis_tuser(rx_axis_tuser),
+    .rx_axis_tdata(rx_axis_tdata_pin),
+    .rx_axis_tkeep(rx_axis_tkeep_pin),
+    .rx_axis_tvalid(rx_axis_tvalid_pin),
+    .rx_axis_tlast(rx_axis_tlast_pin),
+    .rx_axis_tuser(rx_axis_tuser_pin),
     .dma_axis_tdata(dma_axis_tdata),
     .dma_axis_tkeep(dma_axis_tkeep),
     .dma_axis_tuser(dma_axis_tuser),
     .dma_axis_tvalid(dma_axis_tvalid),
     .dma_axis_tlast(dma_axis_tlast),
-    .dma_axis_tready(dma_axis_tready),
+    .dma_axis_tready(dma_axis_tready_pin),
     .resend_data(resend_data),
     .resend_valid(resend_valid),
-    .resend_ready(resend_ready)
+    .resend_ready(resend_ready_pin)
   );
 
   // case files

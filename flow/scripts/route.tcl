@@ -37,9 +37,10 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # Repair slew, setup and hold on global-route parasitics
+# The slew margin covers the rise from global-route to extracted parasitics, which left 18 pins up to 13 ps over.
 set hold_margin 15
 set cells_before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 puts "Repair cells at global route: [expr {[llength [$block getInsts]] - $cells_before}]"

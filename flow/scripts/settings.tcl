@@ -58,6 +58,8 @@ set place_density_margin 0.10
 set controller_size 6.0
 
 # Placement repair
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_port_buffer_cell BUFx16f_ASAP7_75t_SL
 set max_fanout 32
 set setup_margin 10
 
