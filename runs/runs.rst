@@ -78,3 +78,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0
      - 9,730
      - 50.4%
+   * - r07
+     - GDS and sign-off, 220.32 x 137.70 um
+     - +2.2
+     - +1,016.5
+     - 0
+     - +8.7 (flow); -47.1 in shift (sign-off)
+     - 0
+     - 0
+     - 9,832
+     - 54.4%
