@@ -8,35 +8,51 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![Placed GVRX, 228 x 143 um core](runs/r04_placed.png)
+![GVRX final layout, 220 x 138 um core](runs/r07_final.png)
 
-Cells by unit (run r04): rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
+Final layout of run r07: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
 line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey.
 
-**GVRX is not signed off.** It is placed on its resized floorplan (r04) and was routed to GDS once on the plan's
-first outline (r05); routing on the resized outline and a whole sign-off run are open (see `signoff/pending`).
+**GVRX is not signed off.** The last whole sign-off run, r07 (`make signoff` from a clean clone at commit 04053c5),
+ended in SIGNOFF FAIL. Its misses and their fixes are in `runs/r07_first_signoff.rst`, and what stays open is in
+`signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen. The outline is fixed from the routed area of run r06 (16,400 um2 of cells, taps and macros) at 54%
+in a 1.6:1 rectangle:
+
+| Item | Value |
+|---|---|
+| Core | 220.32 x 137.70 um (4,080 sites, 510 rows) |
+| Die | 224.64 x 142.02 um, with a 2.16 um margin |
+| `die_area_um2` | 31,903 |
+
+A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. One such change
+followed r07: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, SS, all modes | 888.89 ps period | +6.5 ps placed, ideal clocks | r04 |
-| `rx_clk` setup, SS, all modes | 2,482.44 ps period | +1,113.3 ps placed, ideal clocks | r04 |
-| Hold, FF, functional mode | 0 ps slack | +9.4 ps routed, flow extraction, first outline | r05 |
-| Insertion delay per fast clock | 350 ps | core 305 ps, rx 226 ps at SS, functional mode | r05 |
-| Skew per domain, every mode | 80 ps | core 64 ps with SRAMs, rx 30 ps, functional mode only | r05 |
-| Utilization in a 1.6:1 core | 54% routed | 48.4% placed (228.10 x 142.56 um) | r04 |
-| SLVT share | 35% of cells | 5.1% placed | r04 |
-| Signal layers | M1 to M7 | M2 to M7 | r04 |
-| Static IR drop per rail | 3% | not run | |
-| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops | r04 |
-| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | `make checks` |
-| Cells | about 48,000 | 59,937 (flat synthesis) | r01 |
-| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r04 |
-| Peak rate, Mono8 | 15.2 pixels a cycle | 14.69 (open) | r03 |
+| `core_clk` setup, SS, every mode | 888.89 ps period | +2.2 ps routed, flow extraction | r07 |
+| `rx_clk` setup, SS, every mode | 2,482.44 ps period | +1,016.5 ps routed, flow extraction | r07 |
+| Hold, SS and FF, every mode | 0 ps slack | -47.1 ps in shift (`scan_in`), sign-off | r07 |
+| Insertion delay per fast clock | 350 ps | core 348.2 ps, rx 233.8 ps at SS, every mode | r07 |
+| Skew per domain, every mode | 80 ps | core 64.5 ps, rx 58.3 ps at SS | r07 |
+| Utilization in a 1.6:1 core | 54% | 54.4% routed (open) | r07 |
+| SLVT share | 35% of cells | 4.8% | r07 |
+| Signal layers | M1 to M7 | M2 to M7 | r07 |
+| Static IR drop per rail | 3% | not measured (no workload activity in r07) | r07 |
+| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops, shift simulation passes | r07 |
+| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r07 |
+| Cells | about 48,000 | 65,777 synthesized with scan, 70,511 routed | r07 |
+| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r07 |
+| Peak rate, Mono8 | 15.2 pixels a cycle | 15.36 over FIFO-occupied cycles (own script), 14.69 by the testbench (open) | r07 |
+| Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | CI |
 
-Figures marked placed are before the clock tree, with estimated wires; macro timing rests on typical-only Liberty,
-derated 10%, so every macro path figure is an estimate.
+Flow figures come from the flow's own extraction at the routed stage. Sign-off figures come from `signoff run`. Every
+path that touches a macro rests on typical-only Liberty, derated 10%, so those figures are estimates.
 
 ## Tools
 
@@ -51,13 +67,29 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 | `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own checks |
 | `make bench` | The testbench's twelve runs on the RTL |
 | `make final` | Clock trees, routing, ECO, GDS, netlist, LEF and Liberty views into `build/flow/` |
-| `make signoff` | `make final`, the whole `signoff` run and the own checks on the final layout |
+| `make signoff` | `make final`, the whole `signoff` run, then every own check below; it fails at the end if any failed |
 | `make placed` | Synthesis, floorplan, power grid, scan swap, placement, chain stitching and repair into `build/flow/` |
-| `make checks` | Four-state reset simulation, FIFO-read-to-write latency, controller simulation |
+| `make checks` | Four-state reset simulation, FIFO-read-to-write latency, peak rate, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds into a fresh `build/`.
+
+## Own checks
+
+These cover what `signoff` does not measure, and run after it in `make signoff`. Each has been seen to fail on a bad
+input.
+
+| Script | What it checks |
+|---|---|
+| `scripts/scan_shift.py` | A pattern shifted through all 32 chains of the final netlist in Icarus, compared at `scan_out` every cycle |
+| `scripts/reset_xsim.py` | Four-state Icarus simulation: no control output unknown after reset |
+| `scripts/latency_check.py` | FIFO read to line-buffer write, 12 `core_clk` cycles at most |
+| `scripts/peak_rate.py` | Pixels a cycle over the cycles in which the FIFO holds data |
+| `tests/occ/run.sh` | Each controller gives exactly two full-period pulses per capture and returns to shift |
+| `scripts/check_design.py` | Utilization, SLVT share and scan chain balance on the final database |
+| `scripts/clock_report.tcl` | Insertion delay and skew per domain, mode and corner, with the clock slew at every tree pin |
+| `scripts/scan_enable_timing.tcl` | `scan_en` to every SE pin within two `core_clk` periods, which sign-off holds constant |
 
 ## Layout of the repository
 
