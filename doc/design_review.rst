@@ -51,7 +51,7 @@ Bench runs are named by their ``+test=`` value.
      - serious
      - The read holds after the descriptor until the packet is placed, and the payload waits in the FIFO. No skid
        buffer.
-     - Latency script, not yet written. The bench does not check this latency.
+     - ``scripts/latency_check.py``: 10 cycles, 12 for a hole's head-bit beat.
    * - DR-6
      - Gate simulation starts the context macro from all ones, so stream 0 reads as an open hole and requests packets
        that were never lost.
@@ -83,13 +83,13 @@ Bench runs are named by their ``+test=`` value.
      - In RVT the ``core_clk`` path sums to 390 to 410 ps against 350.
      - serious
      - SLVT clock path, split as 60 ps controller, 60 trunk and 200 tree, with clock gates at leaf level.
-     - Insertion and skew script per domain and mode
+     - ``scripts/clock_report.tcl``: core 348.2 ps, skew 64.5 ps at SS in r07
    * - DR-11
      - 1,112 SRAM inputs need about 13 ps more hold at FF, and macros clocked apart from their registers spread by
        165 ps, which costs up to 5,500 hold buffers.
      - serious
      - Macro clock pins on the register tree, input registers at the pins, HB delay cells allowed.
-     - Clock tree run record (hold buffers, macro clock arrival)
+     - Run records r05 to r07 (4,574 hold buffers at the tree in r07, macro clock pins 60 ps before the registers)
    * - DR-12
      - Mono8, width 1,000, 1,464-byte packets. One half completes the word with pixels 3,976 to 3,991 and the
        line-end word 3,992 to 3,999, both in one bank.
@@ -103,8 +103,8 @@ Bench runs are named by their ``+test=`` value.
      - serious
      - Bursts of about six frames below FIFO full, then a gap. The goal counts the cycles with data in the FIFO, and
        the bound is P / (2 + 2 ceil(P/32)), 15.57.
-     - ``peak`` and its ``FIGURE pixels_per_cycle``. Open: the run gives 14.69 from the first receive beat of a burst
-       to its last pixel, a window that includes about 34 cycles of latency a burst.
+     - ``peak`` and ``scripts/peak_rate.py``, which gives 15.36 over the cycles with data in the FIFO. Open as sign-off
+       judges it: the testbench gives 14.69 from the first receive beat of a burst to its last pixel.
    * - SR-1
      - Mono8, 132-pixel lines and a 272-byte packet need 19 words and a partial one, more than two bursts, before
        another stream follows.
@@ -132,9 +132,9 @@ Bench runs are named by their ``+test=`` value.
      - ``scan_en`` changes while ``scan_clk`` is high, and the scan leg of a controller glitches.
      - serious
      - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each ``scan_en`` and ``scan_mode``
-       change, and holds ``scan_en`` low for at least six fast periods in capture. A timing check of ``scan_en`` to
-       every SE pin without case analysis is open until the flow has one.
-     - Controller simulation, integration notes
+       change, and holds ``scan_en`` low for at least six fast periods in capture. The flow bounds ``scan_en`` to
+       two ``core_clk`` periods at every SE pin.
+     - Controller simulation, integration notes, ``scripts/scan_enable_timing.tcl`` (+32.5 ps in r07)
    * - SR-6
      - The credit loop may not sustain one word a cycle at Mono8.
      - moderate
