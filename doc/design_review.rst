@@ -104,7 +104,7 @@ Bench runs are named by their ``+test=`` value.
      - Bursts of about six frames below FIFO full, then a gap. The goal counts the cycles with data in the FIFO, and
        the bound is P / (2 + 2 ceil(P/32)), 15.57.
      - ``peak`` and ``scripts/peak_rate.py``, which gives 15.36 over the cycles with data in the FIFO. Open as sign-off
-       judges it: the testbench gives 14.69 from the first receive beat of a burst to its last pixel.
+       judges it: the testbench gives 14.64 from the first receive beat of a burst to its last pixel.
    * - SR-1
      - Mono8, 132-pixel lines and a 272-byte packet need 19 words and a partial one, more than two bursts, before
        another stream follows.

@@ -635,9 +635,9 @@ therefore needs at least 2 + 2 ceil(P/32) cycles for its P pixels and gives at m
 cycle. At 1,464 bytes that is 1,464 / (2 + 2 x 46) = 1,464 / 94 = 15.57.
 
 The goal is 15.2 pixels a cycle over the cycles in which the FIFO holds data, and it is open. The peak run measures
-14.69 over a different window, from the first receive beat of a burst to its last pixel. That window includes about
-34 cycles of receive and drain latency for each burst of six packets: six packets at the bound take 6 x 94 = 564
-cycles, and 8,784 pixels in 564 + 34 = 598 cycles give 14.69. The testbench may not reach inside the design, so it
+14.64 over a different window, from the first receive beat of a burst to its last pixel. That window includes about
+36 cycles of receive and drain latency for each burst of six packets: six packets at the bound take 6 x 94 = 564
+cycles, and 8,784 pixels in 564 + 36 = 600 cycles give 14.64. The testbench may not reach inside the design, so it
 cannot count the cycles in which the FIFO holds data. ``scripts/peak_rate.py`` measures the defined figure with a probe
 bound into the design beside the unchanged testbench and gives 15.36 for the peak run with seed 1 (26,352 pixels over
 1,716 cycles in which the FIFO holds data). Sign-off judges the goal on the testbench's own figure, so it stays open
