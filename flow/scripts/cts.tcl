@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $memory_pins] memory clock pins"
 
 # Build both trees from SLVT buffers
-# Clusters of up to 30 sinks keep the core tree at six levels, which holds its insertion under 350 ps.
+# The tree builder sizes its own sink clusters. Fixed clusters of 30 sinks within 60 um put a branch buffer in one
+# line-buffer channel driving nine leaves in the next (326 ps of slew), 358.7 ps of core insertion before routing and
+# 4,574 hold buffers. Its own clustering gave 351.5 ps and 2,297 hold buffers on the same placement.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set domain_names {}
 foreach net $domain_nets {
@@ -51,7 +53,7 @@ foreach net $domain_nets {
 }
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -clk_nets $domain_names -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -dont_use_dummy_load
+  -sink_clustering_enable -dont_use_dummy_load
 puts "Tree buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Drive each domain's trunk from a strong buffer at its controller

@@ -40,7 +40,11 @@ report_slack global_route
 # The slew margin covers the rise from global-route to extracted parasitics, which left 18 pins up to 13 ps over.
 set hold_margin 15
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
+# With margins, repair_design can stop on a net that it fails to split (RSZ-3006), so it runs again without them.
+if {[catch {repair_design -slew_margin 10} message]} {
+  puts "Slew repair with a margin stopped: $message"
+  repair_design
+}
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 puts "Repair cells at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
