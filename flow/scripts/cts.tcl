@@ -119,9 +119,9 @@ foreach controller {u_core_occ u_rx_occ} {
   puts [format "Trunk of %s: %.1f um to %d loads, %d repeaters" $controller [expr {$length / 1e3}] [llength $loads] $repeats]
 }
 
-# Hang each memory clock pin on a buffer of its own, driven from the branch above the nearest leaf of its domain
+# Hang each memory clock pin on a buffer of its own, beside the nearest leaf of its domain on the same branch
 # A memory clock pin loads as much as 30 registers, so on a shared leaf it would arrive late and cost hold
-# buffers at the memory inputs.
+# buffers at the memory inputs. One level higher, the pins arrived up to 65 ps before the registers and set the skew.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -164,7 +164,7 @@ foreach entry $memory_pins {
       set nearest $inst
     }
   }
-  set parent [[[driver_of [[$nearest findITerm A] getNet]] findITerm A] getNet]
+  set parent [[$nearest findITerm A] getNet]
   set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$index]
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
