@@ -587,8 +587,9 @@ lowering ``LANES`` would save little, and a gearbox below 16 lanes would widen t
 cycle.
 
 Hold repair at the 1,112 SRAM inputs could add up to 5,500 buffers if the macros were clocked apart from their
-registers. The macros' clock pins are therefore hung on the register tree, each macro's input registers are placed at
-its pins, and the HB delay cells are allowed.
+registers. The macros' clock pins are therefore hung on the register tree, each on a buffer of its own beside the
+nearest register leaf on the same branch, each macro's input registers are placed at its pins, and the HB delay cells
+are allowed.
 
 Clock insertion
 ---------------
