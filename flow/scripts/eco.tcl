@@ -44,8 +44,11 @@ report_slack routed
 set hold_margin 5
 set setup_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 set hold_slack [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
-puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast, %d slew and %d capacitance violations" \
+  $setup_slack $hold_slack $slew_violations $capacitance_violations]
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0} {
   puts "No repair needed"
   finish_stage eco 0
   exit
@@ -57,10 +60,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair setup and hold on the extracted parasitics
+# Repair slew, capacitance, setup and hold on the extracted parasitics
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 remove_fillers
 global_route -start_incremental
+if {$slew_violations > 0 || $capacitance_violations > 0} {
+  repair_design
+}
 if {$setup_slack < 0} {
   repair_timing -setup -repair_tns 100 -skip_gate_cloning
 }
