@@ -88,3 +88,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0
      - 9,832
      - 54.4%
+   * - r08
+     - GDS and sign-off, 220.32 x 137.70 um
+     - +2.6
+     - +991.1
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 10,038
+     - 55.1%

@@ -8,14 +8,15 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX final layout, 220 x 138 um core](runs/r07_final.png)
+![GVRX final layout, 220 x 138 um core](runs/r08_final.png)
 
-Final layout of run r07: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
+Final layout of run r08: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
 line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey.
 
-**GVRX is not signed off.** The last whole sign-off run, r07 (`make signoff` from a clean clone at commit 04053c5),
-ended in SIGNOFF FAIL. Its misses and their fixes are in `runs/r07_first_signoff.rst`, and what stays open is in
-`signoff/pending`.
+**GVRX is not signed off.** The last whole sign-off run, r08 (`make signoff` in a clone whose build started empty,
+final stages at commit 6614a94, `runs/r08_second_signoff.rst`), ended in SIGNOFF FAIL with 25 groups passed, IR drop
+failed, and the mutant and peak-rate goals open. The own scripts missed core insertion (365.0 ps) and utilization
+(55.1%). Every miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -29,30 +30,30 @@ in a 1.6:1 rectangle:
 | `die_area_um2` | 31,903 |
 
 A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. One such change
-followed r07: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
+followed r07, from a failing gate simulation: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, SS, every mode | 888.89 ps period | +2.2 ps routed, flow extraction | r07 |
-| `rx_clk` setup, SS, every mode | 2,482.44 ps period | +1,016.5 ps routed, flow extraction | r07 |
-| Hold, SS and FF, every mode | 0 ps slack | -47.1 ps in shift (`scan_in`), sign-off | r07 |
-| Insertion delay per fast clock | 350 ps | core 348.2 ps, rx 233.8 ps at SS, every mode | r07 |
-| Skew per domain, every mode | 80 ps | core 64.5 ps, rx 58.3 ps at SS | r07 |
-| Utilization in a 1.6:1 core | 54% | 54.4% routed (open) | r07 |
-| SLVT share | 35% of cells | 4.8% | r07 |
-| Signal layers | M1 to M7 | M2 to M7 | r07 |
-| Static IR drop per rail | 3% | not measured (no workload activity in r07) | r07 |
-| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops, shift simulation passes | r07 |
-| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r07 |
-| Cells | about 48,000 | 65,777 synthesized with scan, 70,511 routed | r07 |
-| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r07 |
-| Peak rate, Mono8 | 15.2 pixels a cycle | 15.36 over FIFO-occupied cycles (own script), 14.69 by the testbench (open) | r07 |
+| Setup, SS, every mode | 0 ps slack | +2.6 ps (`core_clk`), sign-off | r08 |
+| Hold, SS and FF, every mode | 0 ps slack | +9.4 ps, sign-off | r08 |
+| Insertion delay per fast clock | 350 ps | core 365.0 ps (open), rx 235.8 ps at SS | r08 |
+| Skew per domain, every mode | 80 ps | core 60.5 ps, rx 29.5 ps at SS | r08 |
+| Utilization in a 1.6:1 core | 54% | 55.1% routed (open) | r08 |
+| SLVT share | 35% of cells | 5.9% | r08 |
+| Signal layers | M1 to M7 | M2 to M7 | r08 |
+| Static IR drop per rail | 3% | 5.15% VDD, 4.91% VSS at a FIFO macro (open) | r08 |
+| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops; shift simulation passes | r08 |
+| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r08 |
+| Cells | about 48,000 | 66,036 synthesized, 72,064 routed | r08 |
+| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r08 |
+| Peak rate, Mono8 | 15.2 pixels a cycle | 15.36 over FIFO-occupied cycles (own script), 14.64 by the testbench (open) | r08 |
 | Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | CI |
 
-Flow figures come from the flow's own extraction at the routed stage. Sign-off figures come from `signoff run`. Every
-path that touches a macro rests on typical-only Liberty, derated 10%, so those figures are estimates.
+Timing and IR figures come from `signoff run`, insertion and skew from `scripts/clock_report.tcl` on the final
+layout. Every path that touches a macro rests on typical-only Liberty, derated 10%, and macro power on the specified
+figures, so those results are estimates.
 
 ## Tools
 
