@@ -83,13 +83,13 @@ Bench runs are named by their ``+test=`` value.
      - In RVT the ``core_clk`` path sums to 390 to 410 ps against 350.
      - serious
      - SLVT clock path, split as 60 ps controller, 60 trunk and 200 tree, with clock gates at leaf level.
-     - ``scripts/clock_report.tcl``: core 348.2 ps, skew 64.5 ps at SS in r07
+     - ``scripts/clock_report.tcl``: core 348.2 ps in r07, 365.0 ps in r08 (open), skew within 65 ps
    * - DR-11
      - 1,112 SRAM inputs need about 13 ps more hold at FF, and macros clocked apart from their registers spread by
        165 ps, which costs up to 5,500 hold buffers.
      - serious
      - Macro clock pins on the register tree, input registers at the pins, HB delay cells allowed.
-     - Run records r05 to r07 (4,574 hold buffers at the tree in r07, macro clock pins 60 ps before the registers)
+     - Run records r05 to r08 (4,574 hold buffers at the tree in r07 and 3,489 in r08)
    * - DR-12
      - Mono8, width 1,000, 1,464-byte packets. One half completes the word with pixels 3,976 to 3,991 and the
        line-end word 3,992 to 3,999, both in one bank.
@@ -134,7 +134,7 @@ Bench runs are named by their ``+test=`` value.
      - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each ``scan_en`` and ``scan_mode``
        change, and holds ``scan_en`` low for at least six fast periods in capture. The flow bounds ``scan_en`` to
        two ``core_clk`` periods at every SE pin.
-     - Controller simulation, integration notes, ``scripts/scan_enable_timing.tcl`` (+32.5 ps in r07)
+     - Controller simulation, integration notes, ``scripts/scan_enable_timing.tcl`` (+79.7 ps in r08)
    * - SR-6
      - The credit loop may not sustain one word a cycle at Mono8.
      - moderate
