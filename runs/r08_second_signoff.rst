@@ -72,7 +72,8 @@ Every group passed except these:
        them.
    * - record
      - ERROR
-     - ``runs/signoff.csv`` had no row yet. It was written by a second run with ``--record`` on this build.
+     - ``runs/signoff.csv`` had no row yet. A second run with ``--record`` on this build wrote it and gave
+       SIGNOFF FAIL with 25 groups passed and IR drop the only failed group.
    * - mutants
      - OPEN
      - 24 of 30 caught, bar 26 (listed)

@@ -51,7 +51,9 @@ followed r07, from a failing gate simulation: the output valids are held low in 
 | Peak rate, Mono8 | 15.2 pixels a cycle | 15.36 over FIFO-occupied cycles (own script), 14.64 by the testbench (open) | r08 |
 | Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | CI |
 
-Timing and IR figures come from `signoff run`, insertion and skew from `scripts/clock_report.tcl` on the final
+`runs/signoff.csv` holds r08's main figures, written by `signoff run signoff/gvrx.toml --record` on r08's build, which
+gave the same verdict with IR drop the only failed group. Sign-off compares later runs with it. Timing and IR figures
+come from `signoff run`, insertion and skew from `scripts/clock_report.tcl` on the final
 layout. Every path that touches a macro rests on typical-only Liberty, derated 10%, and macro power on the specified
 figures, so those results are estimates.
 
