@@ -421,3 +421,6 @@ packet in flight. Every stream must be configured again with ``OP_STREAM``. The 
 already in the configuration queue enter the FIFO after the reset.
 
 Each reset must be held low for at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running.
+
+``dma_axis_tvalid`` and ``resend_valid`` are low from the moment ``core_rst_n`` falls until the core side leaves
+reset, with or without a clock, so no power-up value reaches the DMA engine or the resend port.
