@@ -303,7 +303,10 @@ Liberty
 ``scan_mode`` and ``scan_en`` held low. They are written from the final database and its extracted parasitics, each
 corner in a session of its own. Every MAC receive input, ``dma_axis_tready`` and ``resend_ready`` has setup and hold
 arcs, and every data output has a clock-to-output arc. All of them are taken against ``core_clk`` or ``rx_clk`` at the
-block pin, so the block's clock tree delay is inside the arcs.
+block pin, so the block's clock tree delay is inside the arcs. The models are written without the driving cells
+that the sign-off constraints put on the inputs, because the timing model would otherwise add the clock port's
+driver delay to every arc and report hold at your level better than flat timing does. Give the ports your own
+drivers or input transitions.
 
 The models leave out the scan shift and capture modes. ``scan_in``, ``scan_en``, ``scan_mode`` and ``scan_clk`` have no
 arcs, and ``scan_out`` shows only the functional clock-to-output arc of its chain's last flip-flop. Time the test modes

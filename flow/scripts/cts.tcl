@@ -43,10 +43,11 @@ foreach inst [$block getInsts] {
 puts "Disconnected [llength $memory_pins] memory clock pins"
 
 # Build both trees from SLVT buffers
-# Leaf clusters of up to 60 sinks, with no diameter bound, leave one tree level fewer than the builder's default of
-# 20. On r08's placement the core tree's estimated insertion fell from 288.5-347.4 ps to 273.9-321.6 ps, with 213
-# tree buffers in place of 654. A diameter bound of 60 um had put a branch buffer in one line-buffer channel driving
-# nine leaves in the next (326 ps of slew).
+# Leaf clusters of up to 40 sinks, with no diameter bound, leave one tree level fewer than the builder's default of
+# 20. r10's leaves of 60 put 196 clock pins over sign-off's 60 ps slew at TT, and leaves of 30 added a level. A
+# diameter bound of 60 um had put a branch buffer in one line-buffer channel driving nine leaves in the next (326 ps
+# of slew), so long nets are split after the tree instead (below).
+set leaf_cluster_size 40
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set domain_names {}
 foreach net $domain_nets {
@@ -54,7 +55,7 @@ foreach net $domain_nets {
 }
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -clk_nets $domain_names -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
-  -sink_clustering_enable -sink_clustering_size 60 -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -dont_use_dummy_load
 puts "Tree buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 # Drive each domain's trunk from a strong buffer at its controller
@@ -120,22 +121,7 @@ foreach controller {u_core_occ u_rx_occ} {
   puts [format "Trunk of %s: %.1f um to %d loads, %d repeaters" $controller [expr {$length / 1e3}] [llength $loads] $repeats]
 }
 
-# Route each trunk and the first two tree levels at double width and spacing
-# In r08 the core trunk's 145 um wire from its buffer to the tree root cost 24 ps at SS, and the root's 84 um
-# branches 7 ps each. Double width halves their resistance.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
-foreach net [$block getNets] {
-  if {[regexp {^clknet_(trunk_.*|0_.*|1_\d+_0_.*)$} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    puts "Double width and spacing on [$net getName]"
-  }
-}
-
-# Hang each memory clock pin on a buffer of its own, beside the nearest leaf of its domain on the same branch
-# A memory clock pin loads as much as 30 registers, so on a shared leaf it would arrive late and cost hold
-# buffers at the memory inputs. One level higher, the pins arrived up to 65 ps before the registers and set the skew.
-# The buffer stands at the leaf, so that it takes the leaf's input wire. Standing at the pin, it took a long input
-# wire from the branch and set the insertion delay (365 ps at a line-buffer pin).
+# Trace tree nets to their drivers and roots
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -152,6 +138,102 @@ proc root_of {net} {
   }
   return $net
 }
+
+# Split each long branch and leaf of the tree in two
+# The builder groups sinks by count, and along the line buffers one branch buffer drove nine leaves over 135 um
+# (105 ps of slew at TT in r10, and 33.8 ps of wire on the latest core path). The far half of such a net's loads
+# gets a buffer of its own on the same input net, and each buffer stands at the middle of its half. A branch with
+# too many loads is split the same way, and so is a leaf spread over a long span, whose far sinks would see its
+# slew. The root, whose loads span the core by design, is left alone.
+set branch_span [ord::microns_to_dbu 60.0]
+set branch_max_loads 12
+set leaf_span [ord::microns_to_dbu 35.0]
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc middle {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+set splits 0
+set passes 3
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set splits_before $splits
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_(leaf_)?\d+_} [$net getName] -> leaf] || ($pass > 1 && $leaf eq "")} {
+      continue
+    }
+    set loads [load_iterms $net]
+    set driver [driver_of $net]
+    if {[llength $loads] < 4 || $driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [string match clknet_trunk_* [[$input getNet] getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$leaf ne ""} {
+      if {$span <= $leaf_span} {
+        continue
+      }
+    } else {
+      set branch 1
+      foreach iterm $loads {
+        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+          set branch 0
+        }
+      }
+      if {!$branch || ($span <= $branch_span && [llength $loads] <= $branch_max_loads)} {
+        continue
+      }
+    }
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set loads [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set near [lrange $loads 0 [expr {$half - 1}]]
+    set far [lrange $loads $half end]
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$pass]
+    set twin_net [odb::dbNet_create $block [$net getName]_split$pass]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $driver setLocation {*}[middle $near]
+    $twin setLocation {*}[middle $far]
+    $twin setPlacementStatus PLACED
+    puts [format "Split %s: %.1f um, %d and %d loads" [$net getName] [expr {$span / 1e3}] [llength $near] [llength $far]]
+    incr splits
+  }
+  if {$splits == $splits_before} {
+    break
+  }
+}
+puts "Nets split: $splits"
+
+# Hang each memory clock pin on a buffer of its own, beside the nearest leaf of its domain on the same branch
+# A memory clock pin loads as much as 30 registers, so on a shared leaf it would arrive late and cost hold
+# buffers at the memory inputs. One level higher, the pins arrived up to 65 ps before the registers and set the skew.
+# The buffer stands at the leaf, so that it takes the leaf's input wire. Standing at the pin, it took a long input
+# wire from the branch and set the insertion delay (365 ps at a line-buffer pin).
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -233,7 +315,7 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 # buffered a quarter of the scan links between flip-flops on one leaf.
 set hold_margin 8
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
 puts "Repair cells: [expr {[llength [$block getInsts]] - $cells_before}]"
 

@@ -56,14 +56,16 @@ close $report
 puts "Nets with routing violations: [dict size $violating_nets]"
 
 # Leave a clean routed design as it is
+# Setup is repaired to a margin, because the ECO's own rerouting moved the worst slack by 10 ps in r10.
 set hold_margin 5
+set eco_setup_margin 5
 set setup_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 set hold_slack [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slew_violations $capacitance_violations]
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0 &&
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0 &&
     [dict size $violating_nets] == 0} {
   puts "No repair needed"
   finish_stage eco 0
@@ -83,8 +85,8 @@ global_route -start_incremental
 if {$slew_violations > 0 || $capacitance_violations > 0} {
   repair_design
 }
-if {$setup_slack < 0} {
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning
+if {$setup_slack < $eco_setup_margin} {
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning -setup_margin $eco_setup_margin
 }
 # Keep what the hold repair inserted even when it reaches its buffer limit (RSZ-0060)
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2} message]} {
@@ -121,75 +123,32 @@ foreach inst $changed {
     }
   }
 }
-set changed_nets [dict size $nets]
 
-# Reroute each net that the router left with violations, on the default rule
-# The double-width rule of the clock trunks makes jogs where a wide wire meets a via or pin of default width, which
-# break the rect-only rule of M2 to M7 (18 markers after detailed routing in r10).
+# Reroute each net that the router left with violations
 foreach name [dict keys $violating_nets] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+  if {$net ne "NULL"} {
+    dict set nets $name $net
   }
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    puts "Default rule for $name"
-  }
-  dict set nets $name $net
 }
 set changed_nets [dict size $nets]
 
-# Drop the wiring of the nets on each changed cell's neighbours too
-# The router otherwise stops on an untouched neighbour whose pin lost its access point beside a new cell (DRT-1231).
-set bin [ord::microns_to_dbu 5.0]
-set reach [ord::microns_to_dbu $eco_neighbour_reach]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]] $inst
-}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins [list $bx $by]]} {
-        continue
-      }
-      foreach other [dict get $bins [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-}
+# Drop the wiring of those nets only
+# In r10 the wiring of every net within 1 um of a changed cell was dropped as well (2,042 nets for 43 hold buffers),
+# and rerouting them cost 10 ps of setup. A pin that loses its access point beside a new cell is handled below.
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Nets to reroute: $changed_nets on changed cells, [expr {[dict size $nets] - $changed_nets}] on their neighbours"
+puts "Nets to reroute: $changed_nets"
 global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
 
 # Route the changes in detail
-# When the router stops on a pin without an access point (DRT-1231), that pin's net loses its wiring too and the
-# routing starts again, as the untouched net's old wire can block the pin.
-set route_attempts 6
+# When the router stops on a pin without an access point (DRT-1231), the nets on that pin's cell lose their wiring
+# too and the routing starts again, as an untouched net's old wire beside a new cell can block the pin.
+set route_attempts 12
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1 -droute_end_iter 20} message]
@@ -200,13 +159,17 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $route_attempts || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts "Routing again without the wiring of [$net getName], after DRT-1231 at $pin_name"
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "No cell for $pin_name: $message"
+  }
+  puts "Routing again without the wiring of [$inst getName]'s nets, after DRT-1231 at $pin_name"
   global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   global_route -end_incremental
 }

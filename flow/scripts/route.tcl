@@ -38,7 +38,8 @@ report_slack global_route
 
 # Repair slew, setup and hold on global-route parasitics
 # The slew margin covers the rise from global-route to extracted parasitics, which left 18 pins up to 13 ps over.
-# Hold is repaired to the ECO's 5 ps margin. A larger one here undoes the tree stage's smaller margin, and the ECO
+# Setup is repaired to the placement's margin, because r10 came out of detailed routing with only 1.3 ps and the ECO
+# then had nothing to spend. Hold is repaired to the ECO's 5 ps margin. A larger one here undoes the tree stage's smaller margin, and the ECO
 # repairs hold again on extracted parasitics.
 set hold_margin 5
 set cells_before [llength [$block getInsts]]
@@ -47,7 +48,7 @@ if {[catch {repair_design -slew_margin 10} message]} {
   puts "Slew repair with a margin stopped: $message"
   repair_design
 }
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 puts "Repair cells at global route: [expr {[llength [$block getInsts]] - $cells_before}]"
 

@@ -63,5 +63,3 @@ set clock_port_buffer_cell BUFx16f_ASAP7_75t_SL
 set max_fanout 32
 set setup_margin 10
 
-# ECO
-set eco_neighbour_reach 1.0

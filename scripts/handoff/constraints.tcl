@@ -280,7 +280,9 @@ foreach {path map} $targets {
   set index 0
   foreach call $resolved {
     lassign $call command arguments file line
-    set skipped [expr {$command eq "create_generated_clock" && [dict size $clock_map]}]
+    # Leave the driving cells out of the model's constraints, because the model would count the clock port's
+    # driving cell into every arc and read hold at the top that much better than flat timing does.
+    set skipped [expr {$command in {create_generated_clock set_driving_cell} && [dict size $clock_map]}]
     if {!$skipped && [list $file $line] ne $site} {
       set block [handoff::comments $file $line]
       if {[llength $block]} {
