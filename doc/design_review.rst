@@ -85,14 +85,15 @@ Bench runs are named by their ``+test=`` value.
      - serious
      - SLVT clock path, split as 60 ps controller, 60 trunk and 200 tree, with clock gates at leaf level.
      - ``scripts/clock_report.tcl``: core 365.0 ps in r08, 336.8 ps in r10 with leaf clusters of 60 and the memory
-       clock buffers at their leaves, skew within 54 ps (``runs/r10_closure_signoff.rst``)
+       clock buffers at their leaves, 327.2 ps in r11 with leaves of 40 and long nets split, skew within 33 ps and
+       sign-off's clock slew within its 60 ps at TT (``runs/r11_closure_signoff.rst``)
    * - DR-11
      - 1,112 SRAM inputs need about 13 ps more hold at FF, and macros clocked apart from their registers spread by
        165 ps, which costs up to 5,500 hold buffers.
      - serious
      - Macro clock pins on the register tree, input registers at the pins, HB delay cells allowed.
-     - Run records r05 to r10 (3,489 hold buffers at the tree in r08, 1,127 in r10 with the chains reordered by
-       leaf and none at the macro inputs)
+     - Run records r05 to r11 (3,489 hold buffers at the tree in r08, 1,127 in r10 and 1,063 in r11 with the chains
+       reordered by leaf, and none at the macro inputs)
    * - DR-12
      - Mono8, width 1,000, 1,464-byte packets. One half completes the word with pixels 3,976 to 3,991 and the
        line-end word 3,992 to 3,999, both in one bank.
@@ -137,7 +138,7 @@ Bench runs are named by their ``+test=`` value.
      - The tester holds ``scan_clk`` low from 20 ns before to 40 ns after each ``scan_en`` and ``scan_mode``
        change, and holds ``scan_en`` low for at least six fast periods in capture. The flow bounds ``scan_en`` to
        two ``core_clk`` periods at every SE pin.
-     - Controller simulation, integration notes, ``scripts/scan_enable_timing.tcl`` (+1,042.9 ps in r10, with the
+     - Controller simulation, integration notes, ``scripts/scan_enable_timing.tcl`` (+1,063.3 ps in r11, with the
        ``scan_en`` tree)
    * - SR-6
      - The credit loop may not sustain one word a cycle at Mono8.

@@ -630,7 +630,7 @@ The macros are placed by data flow:
   (R180 and MX), so that its clock pin, which the kit puts at the top of the pin edge, lies at the south end. ``unpack`` and ``compact`` fill the
   band south of them, centred under the channels, and ``dma_out`` runs along the east edge.
 * The ``core_clk`` controller sits on the south edge east of the ``core_clk`` pin at the southwest corner, where
-  placement puts it (about 20 um east in run r10). A strong buffer at the controller drives the trunk to the root of
+  placement puts it (about 20 um east in runs r10 and r11). A strong buffer at the controller drives the trunk to the root of
   the tree in the middle of the core-domain sinks, and a trunk longer than 160 um gets evenly spaced repeaters.
 
 Every macro has its pins on its left edge on M4 and blocks M1 to M4. Signals route on M1 to M7. The power grid uses M1
@@ -638,7 +638,7 @@ and M2 rails, M5 and M6 straps every 5.4 um, M7 every 10.8 um, M8 every 10.8 um 
 pins on the M9 straps. The FIFO and context macros, 6.08 um wide, get M5 straps of their own every 1.08 um, so that
 each M4 supply pin is crossed five times on each net, and M8 runs at half the M9 pitch so that no M8 strap carries a
 21.6 um square to its M9 strap. Static drop was 5.15% with one strap over each small macro and M8 at 21.6 um (r08),
-and is 2.21% on VDD and 1.97% on VSS now (r10).
+and is 2.21% on VDD and 1.97% on VSS now (r10 and r11).
 
 Sizes and margins
 =================
@@ -654,7 +654,7 @@ that widens the residue loop, which must close in one cycle.
 The size was estimated at about 48,000 cells before the RTL was written. At 16 lanes, synthesis (ORFS at the slow
 corner) gives 66,036 cells in run r08, 59,623 of them without buffers and ties. That is 37% over the estimate, so the
 planned size is corrected to about 66,000 cells at synthesis. The clock trees, hold buffers and repair bring the routed
-block to 72,064 cells in r08 and 67,139 in r10, where the chains are reordered by clock leaf and take far fewer
+block to 72,064 cells in r08 and 67,276 in r11, where the chains are reordered by clock leaf and take far fewer
 hold buffers.
 
 The count by unit comes from a hierarchical synthesis in run r01, without buffers and ties. Each unit is optimized on
@@ -709,11 +709,11 @@ accumulator and rotator, and in the per-stream tables of ``core_fetch``. ``LANES
 Hold repair at the 1,112 SRAM inputs could add up to 5,500 buffers if the macros were clocked apart from their
 registers. The macros' clock pins are therefore hung on the register tree, each on a buffer of its own placed at
 the nearest register leaf and driven from that leaf's branch, each macro's input registers are placed at its pins,
-and the HB delay cells are allowed. In r10 no hold buffer stands at a macro input.
+and the HB delay cells are allowed. In r11 no hold buffer stands at a macro input.
 
 The scan chains are stitched by location after global placement and stitched again by clock leaf once the tree is
-built, with the same 32 ports and lengths, so that consecutive flip-flops share a leaf (10,782 of 10,966 links in
-r10). A link between leaves needs a hold buffer far more often than one within a leaf.
+built, with the same 32 ports and lengths, so that consecutive flip-flops share a leaf (10,659 of 10,966 links in
+r11). A link between leaves needs a hold buffer far more often than one within a leaf.
 
 Clock insertion
 ---------------
@@ -738,10 +738,13 @@ budget is split as follows.
    * - Margin
      - 30
 
-In r10 the latest core register is reached at 336.8 ps at SS: 77.0 ps to the controller output with the port buffer,
-48.3 ps through the trunk buffer and its 153 um wire, and 211.5 ps through five tree levels. The tree builder forms
-leaf clusters of up to 60 sinks, which leaves one level fewer than its default of 20, and the latest register
-arrives 22.9 ps earlier than in r08 (359.7 ps). Sign-off then finds 81.5 ps of slew at TT at some leaf sinks against its 60 ps limit.
+In r11 the latest core clock pin, a context macro's, is reached at 327.2 ps at SS, and the latest register at
+325.8 ps. Of the 327.2 ps, 80.0 ps come before the controller output with the port buffer, 50.3 ps through the trunk
+buffer and its 153 um wire, and 196.9 ps from the root through three tree levels, a leaf-level branch and the
+memory's own buffer. The tree builder forms leaf clusters of up to 40 sinks. After the tree is built, a branch net
+that spans more than 60 um or drives more than 12 buffers, and a leaf net that spans more than 35 um, is split in
+two, with a buffer of the same kind on the same input net for the far half. Sign-off reads at most 56.7 ps of clock
+slew at TT at the register and macro clock pins against its 60 ps limit. r10's leaves of 60 sinks had reached 81.5 ps.
 
 FIFO depth
 ----------

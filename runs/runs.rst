@@ -118,3 +118,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 2 DRC and 1 routing marker (sign-off)
      - 9,367
      - 52.8%
+   * - r11
+     - GDS, sign-off and hand-off views, clock tree and ECO fixes
+     - +6.7
+     - +881.9
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,413
+     - 53.0%
