@@ -362,11 +362,11 @@ The chains are ordered by clock leaf after the clock tree is built, so consecuti
 Measured figures
 ================
 
-All figures below are from run r10, on its final layout, which is not signed off (see the README). Timing, clock
-arrival, IR drop and power come from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the
-``scan_en`` bound from ``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture
-pulses from ``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS
-(``runs/r10_controller_simulation.rst``).
+All figures below are from run r11, on its final layout. Run r12 repeated r11 from an empty build at a later commit
+with the same flow, and its figures are the same (see the README). Timing, clock arrival, IR drop and power come from
+``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
+``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture pulses from
+``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS.
 
 .. list-table::
    :header-rows: 1
@@ -378,53 +378,57 @@ pulses from ``tests/occ/run.sh`` on both controllers cut from the final netlist 
      - Run
    * - Setup slack, SS, ``func`` and ``capture``
      - 0 ps
-     - -9.3 ps (open)
-     - r10
+     - +6.7 ps
+     - r11
    * - Setup slack, SS, ``shift``
      - 0 ps
-     - +718.2 ps
-     - r10
+     - +718.1 ps
+     - r11
    * - Hold slack, FF, every mode
      - 0 ps
-     - +0.2 ps
-     - r10
+     - +2.2 ps
+     - r11
    * - ``core_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 284.0 to 336.8 ps at SS, 191.3 to 244.8 ps at FF
-     - r10
+     - 294.4 to 327.2 ps at SS, 198.8 to 230.2 ps at FF
+     - r11
    * - ``rx_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 190.1 to 219.1 ps at SS, 121.4 to 150.9 ps at FF
-     - r10
+     - 208.1 to 231.5 ps at SS, 135.0 to 154.2 ps at FF
+     - r11
    * - Skew, ``core_clk`` and ``rx_clk``
      - 80 ps
-     - 52.8 and 29.0 ps at SS, 53.5 and 29.5 ps at FF
-     - r10
+     - 32.8 and 23.4 ps at SS, 31.4 and 19.2 ps at FF
+     - r11
+   * - Clock slew at the register and macro clock pins, TT
+     - 60 ps
+     - 56.7 ps
+     - r11
    * - Mean clock arrival at the registers, ``core_clk`` and ``rx_clk``, ``func``
      -
-     - 280.7 and 189.1 ps at SS, 194.4 and 126.3 ps at FF
-     - r10
+     - 284.7 and 202.1 ps at SS, 195.4 and 132.1 ps at FF
+     - r11
    * - ``scan_en`` to every SE pin, SS
      - 1,777.78 ps
-     - 1,042.9 ps slack
-     - r10
+     - 1,063.3 ps slack
+     - r11
    * - First capture pulse after the ``scan_en`` fall, SS
      -
-     - 3.18 to 4.08 ``core_clk`` and 3.06 to 4.03 ``rx_clk`` periods, two pulses in each of 16 captures per controller
-     - r10
+     - 3.19 to 4.09 ``core_clk`` and 3.06 to 4.03 ``rx_clk`` periods, two pulses in each of 16 captures per controller
+     - r11
    * - Scan chains
      - 32, within 10%
      - 25 on ``core_clk`` (342 to 343 flops), 7 on ``rx_clk`` (349 to 350)
-     - r10
+     - r11
    * - Static IR drop
      - 3% per rail
      - 2.21% on VDD and 1.97% on VSS (15.5 and 13.8 mV) at a FIFO macro (estimate)
-     - r10
+     - r11
    * - Power on the sustained workload, TT
      -
-     - 110.6 mW, of which 82.1 mW in the memories by their Liberty (estimate)
-     - r10
+     - 112.0 mW, of which 82.1 mW in the memories by their Liberty (estimate)
+     - r11
    * - Utilization (cells, taps and macros over the core)
      - 54%
-     - 52.8%
-     - r10
+     - 53.0%
+     - r11

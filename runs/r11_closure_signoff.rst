@@ -279,7 +279,8 @@ Worst paths
 ===========
 
 ``scripts/worst_paths.tcl`` on the final database and SPEF (slack in ps, cells on the path, start and end place in
-um). ``capture`` gives the same paths as ``func``.
+um). ``capture`` gives the same setup paths as ``func``, and the five hold endpoints at FF are the same in all three
+modes.
 
 .. code-block:: text
 
@@ -312,3 +313,22 @@ What is left
 - The sign-off run of r11 compared its figures with r10's recorded ones. ``runs/signoff.csv`` was renewed from r11's
   build by ``signoff run signoff/gvrx.toml --record`` at 15b3cb7, with its own output folder, which ended in
   ``SIGNOFF OPEN gvrx (not signed off): 28 passed; open: mutants``.
+
+Repeat from an empty build (r12)
+================================
+
+``make signoff JOBS=8 RUN=r12`` ran in a second clone whose ``build/`` started empty at 15b3cb7, whose flow, RTL and
+constraints are those of 68d7d75. During routing the clone moved to 4e984c3, which renews ``runs/signoff.csv`` from
+r11 and changes records and documents only, so that the sign-off command compared r12's figures with r11's. The
+final DEF, netlist and chain file are byte for byte those of r11, and the SPEF differs only in its date line.
+
+.. code-block:: text
+
+   final slack core_clk_root slow max 6.7
+   final slack core_clk_root fast min 2.2
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN gvrx (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels
+   make signoff: sign-off and own checks passed
+
+Every own check gave r11's figures again (clock table, hold buffers by class, chains, ``scan_en`` slack), and
+``make handoff`` passed with views whose manifest names r12 and 4e984c3. These views are release 1.1.

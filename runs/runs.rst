@@ -128,3 +128,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0 (sign-off)
      - 9,413
      - 53.0%
+   * - r12
+     - r11 again from an empty build, hand-off views of release 1.1
+     - +6.7
+     - +881.9
+     - 0
+     - +2.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,413
+     - 53.0%

@@ -8,71 +8,65 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX final layout, 220 x 138 um core](runs/r10_final.png)
+![GVRX final layout, 220 x 138 um core](runs/r11_final.png)
 
-Final layout of run r10: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
+Final layout of run r11: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
 line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit f06e205, built by run r10: `make signoff JOBS=8 RUN=r10` in a clone whose `build/` started
-empty at d254b80. The clone moved forward while the run went on, last to 73633b0 before the routing repair stage and
-to f06e205 before the hand-off views, and make resumed each time from the stages whose inputs had changed
-(`runs/r10_closure_signoff.rst` lists the commits). The flow scripts, RTL and constraints are the
-same at 73633b0 and f06e205. `make handoff` built every view of the release from that build, and its manifest names
-r10 and f06e205.
+Release 1.1 is commit 4e984c3, built by run r12: `make signoff JOBS=8 RUN=r12` in a clone whose `build/` started
+empty at 15b3cb7. During routing the clone moved to 4e984c3, which renews `runs/signoff.csv` from run r11 and changes
+records and documents only, so the sign-off command compared r12's figures with r11's. `make handoff` built every
+view of the release from that build, and its manifest names r12 and 4e984c3.
 
-**Release 1.0 is not signed off.** The sign-off command ended in SIGNOFF FAIL with 23 groups passed, two of them
-failing only on r08's pending row and recorded figures. A second run with `--record` on the same build ended in
-SIGNOFF OPEN with 24 passed. What fails stands in `signoff/pending` with its figure and cause:
+**Release 1.1 is not signed off.** The sign-off command ended in SIGNOFF OPEN with 29 groups passed. The one open item
+stands in `signoff/pending` with its figure, cause and attempts: mutants, 24 of 30 caught against a bar of 26, after
+three attempts on the eight survivors, which no port shows in any cycle of the bench. Everything else passed, with
+setup, hold, clock slew, DRC and routing clean in every mode and corner, and every own check below passed.
 
-- setup slack -9.3 ps at SS in `func` and `capture`, on six endpoints of the residue carry and the FIFO half select,
-  lost when the ECO's router had to route its nets twice;
-- clock slew of 81.5 ps at TT against sign-off's 60 ps at 196 register clock pins, on leaves of up to 60 sinks;
-- two M4 width markers and one M4 spacing marker on clock nets that the tree stage puts on a double-width rule;
-- mutants, 24 of 30 caught against a bar of 26, after three attempts on the eight survivors.
-
-Everything else passed: hold in every mode at SS and FF, static IR drop, gate-level simulation, equivalence, crossings,
-LVS, the power grid, electrical rules, power and the goals, and every own check below, with insertion delay, skew,
-utilization and the `scan_en` bound within their targets.
+Release 1.0 (f06e205, run r10) had failed setup, clock slew at TT and three M4 rule markers. Run r11 closed them with
+smaller clock leaves, long tree nets split in two, no double-width clock rule, setup repaired to a margin at each
+stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst`).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, every mode | 0 ps slack | -9.3 ps in `func` and `capture` (open), +718.2 ps in `shift`, sign-off | r10 |
-| Hold, SS and FF, every mode | 0 ps slack | +0.2 ps at FF, sign-off | r10 |
-| Insertion delay per fast clock, every mode | 350 ps | core 336.8 ps, rx 219.1 ps at SS | r10 |
-| Skew per domain, every mode | 80 ps | core 52.8 ps, rx 29.0 ps at SS; 53.5 and 29.5 ps at FF | r10 |
-| Clock slew at TT (sign-off) | 60 ps | 81.5 ps at 196 of 11,032 pins (open) | r10 |
-| Utilization in a 1.6:1 core | 54% | 52.8% routed | r10 |
-| SLVT share | 35% of cells | 5.5% | r10 |
-| Signal layers | M1 to M7 | M2 to M7 | r10 |
-| Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | r10 |
-| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops; shift simulation passes | r10 |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 735 ps (1,042.9 ps of slack) | r10 |
-| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r10 |
-| Cells | about 48,000 planned, corrected to 66,000 | 66,036 synthesized (r08), 67,139 routed | r10 |
-| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r10 |
-| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | r10 |
-| Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | r10 |
-| Mutants | 26 of 30 | 24 of 30 (open) | r10 |
+| Setup, SS, every mode | 0 ps slack | +6.7 ps in `func` and `capture`, +718.1 ps in `shift`, sign-off | r11 |
+| Hold, SS and FF, every mode | 0 ps slack | +2.2 ps at FF, sign-off | r11 |
+| Insertion delay per fast clock, every mode | 350 ps | core 327.2 ps, rx 231.5 ps at SS | r11 |
+| Skew per domain, every mode | 80 ps | core 32.8 ps, rx 23.4 ps at SS; 31.4 and 19.2 ps at FF | r11 |
+| Clock slew at TT (sign-off) | 60 ps | 56.7 ps, no pin over | r11 |
+| Utilization in a 1.6:1 core | 54% | 53.0% routed | r11 |
+| SLVT share | 35% of cells | 5.9% | r11 |
+| Signal layers | M1 to M7 | M2 to M7 | r11 |
+| Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | r11 |
+| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops; shift simulation passes | r11 |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 714 ps (1,063.3 ps of slack) | r11 |
+| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r11 |
+| Cells | about 48,000 planned, corrected to 66,000 | 66,036 synthesized, 67,276 routed | r11 |
+| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r11 |
+| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | r11 |
+| Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | r11 |
+| Mutants | 26 of 30 | 24 of 30 (open) | r11 |
 
-r10's figures come from commit f06e205 (its flow at 73633b0), the synthesized count from r08 at c586e1f. Timing, IR
-and the goals come from `signoff run`, insertion, skew and chains from the own checks on the final layout.
-Every path that touches a memory rests on typical-only Liberty, derated 10%, and memory power on the specified
-figures, so those results are estimates. `runs/signoff.csv` holds r10's main figures, written by
-`signoff run signoff/gvrx.toml --record` on r10's build.
+Every figure above is from run r11 at commit 68d7d75, and run r12 gave the same figures from an empty build at
+15b3cb7, whose flow, RTL and constraints are those of 68d7d75 (`runs/r11_closure_signoff.rst`). Timing, IR and the
+goals come from `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that
+touches a memory rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those
+results are estimates. `runs/signoff.csv` holds r11's main figures, written by
+`signoff run signoff/gvrx.toml --record` on r11's build.
 
-Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r10's final layout (ps; in
+Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r11's final layout (ps; in
 shift from the controller outputs, where the scan clocks are defined):
 
 | Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
 |---|---|---|---|---|---|
-| `func`, `capture` | `core_clk` | 284.0 to 336.8 | 52.8 | 191.3 to 244.8 | 53.5 |
-| `func`, `capture` | `rx_clk` | 190.1 to 219.1 | 29.0 | 121.4 to 150.9 | 29.5 |
-| `shift` | `scan_clk_core` | 207.0 to 259.9 | 52.9 | 143.7 to 197.1 | 53.4 |
-| `shift` | `scan_clk_rx` | 121.7 to 150.7 | 29.0 | 80.0 to 109.6 | 29.6 |
+| `func`, `capture` | `core_clk` | 294.4 to 327.2 | 32.8 | 198.8 to 230.2 | 31.4 |
+| `func`, `capture` | `rx_clk` | 208.1 to 231.5 | 23.4 | 135.0 to 154.2 | 19.2 |
+| `shift` | `scan_clk_core` | 214.4 to 247.1 | 32.7 | 149.6 to 181.1 | 31.5 |
+| `shift` | `scan_clk_rx` | 140.0 to 163.4 | 23.4 | 93.9 to 113.2 | 19.3 |
 
 ## Planned size
 
