@@ -90,17 +90,41 @@ slew estimated at TT):
      - 50.9
      - not run
    * - 30
-     - 15 branches
+     - 2 branches over 80 um
+     - 437
+     - 296.7 to 330.4
+     - 33.7
+     - 44.3
+   * - 40
+     - 6 nets over 80 um, the root among them
+     - 313
+     - 278.1 to 326.5
+     - 48.4
+     - not run
+   * - 50
+     - 6 nets over 80 um, the root among them
+     - 251
+     - 274.4 to 323.2
+     - 48.8
+     - not run
+   * - 30
+     - 15 branches over 60 um or 12 loads
      - 437
      - 303.3 to 333.8
      - 30.5
      - not run
    * - 40
-     - 19 branches and the root
+     - 19 branches over 60 um or 12 loads, the root among them
      - 313
      - 271.9 to 321.6
      - 49.7
      - 55.0
+   * - 30
+     - 25 branches over 45 um or 12 loads
+     - 437
+     - 284.4 to 330.7
+     - 46.3
+     - not run
    * - 30
      - 24, branches and leaves over 45 um
      - 437
