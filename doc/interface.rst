@@ -227,8 +227,15 @@ is big-endian and must hold at least the 8 bytes below.
      - 0
      - payload bytes per packet (2 to 9,000), the size of every payload packet but the last of a block
 
-Other opcodes are ignored. When a configuration frame ends without error, its command enters a four-entry queue in
-frame order. A frame that finds the queue full is dropped, and you must wait for the queue to drain before sending
+Other opcodes are ignored. An ``OP_STREAM`` frame whose settings are out of range is bad and is dropped whole. Its
+settings are out of range when the format code is 5 to 7, the line width is below 16, or the payload bytes per packet
+(all 16 bits of bytes 6-7) are below 2 or above 9,000. Bits 7:3 of byte 2 are ignored. Such a frame changes no setting
+and does not reset its stream, so a stream that was valid before it keeps its settings and its packets are unpacked as
+before, and a stream that never had valid settings stays not valid and its packets stay dropped. Release 1.1 took
+such a frame: codes 5 to 7 unpacked as Mono8, and the width and payload were taken as they came, with the payload cut
+to its low 14 bits. This rule is new in release 1.2.
+
+When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that finds the queue full is dropped, and you must wait for the queue to drain before sending
 more than four configuration frames back to back. At the head of the queue, ``OP_MAP`` writes its map entry in one
 cycle. ``OP_STREAM`` waits until the FIFO has two free entries and then enters it as a command. While the queue holds a
 command, later packets are dropped, so no packet overtakes a configuration change.
@@ -258,8 +265,8 @@ The registers are written only by configuration frames and cannot be read back.
        payload is dropped until a leader arrives), no hole, line 0, offset 0, no residue. Packets of a stream that is
        not valid are dropped.
 
-Pixel format codes are 0 Mono8, 1 Mono10p, 2 Mono12p, 3 Mono10Packed and 4 Mono12Packed. Codes 5 to 7 behave as Mono8.
-Bayer formats use the code of the Mono format of the same depth.
+Pixel format codes are 0 Mono8, 1 Mono10p, 2 Mono12p, 3 Mono10Packed and 4 Mono12Packed. Bayer formats use the code of
+the Mono format of the same depth.
 
 DMA beats
 =========

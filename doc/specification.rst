@@ -29,7 +29,7 @@ FIFO runs on ``core_clk``.
      - rx
      - Parses Ethernet (one optional VLAN tag), IPv4 (options skipped by IHL, header checksum checked), UDP and GVSP
        (standard and extended-ID headers). Classifies each frame as leader, payload, trailer, configuration or other,
-       and drops the other kind.
+       and drops the other kind and stream settings out of range.
    * - ``rx_stream_map``
      - rx
      - Maps the UDP destination port to one of 32 stream indexes.
@@ -165,10 +165,10 @@ value in the low bits and the upper bits zero.
      - even pixel {f[7:0], f[11:8]}, odd pixel f[11:0]
      - 10.67
    * - 5 to 7
-     - treated as Mono8
-     - 8
-     - f[7:0]
-     - 16
+     - not accepted: the ``OP_STREAM`` frame that sets them is dropped
+     -
+     -
+     -
 
 Even and odd count from the first pixel of the block, so a legacy packet placed by its ID takes its parity from its
 start position. The unpacker has 16 lanes, so the pixel rate is capped by the 128-bit half: 18 Gpixel/s in the 8-bit
@@ -811,7 +811,9 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
    * - ``interleave``
      - Streams interleaved with payloads that end inside a word, in 8-bit and 10p.
    * - ``config``
-     - Configuration frames mixed with payload and sent during FIFO overflow.
+     - Configuration frames mixed with payload and sent during FIFO overflow. Stream settings on both sides of each
+       range edge (format 4, 5 and 7, width 15 and 16, payload 1, 2, 9,000, 9,001 and 16,386), each followed by
+       traffic that shows whether it was taken, for a stream that was valid and for one that never was.
    * - ``reset_rx``, ``reset_core``, ``reset_both``
      - Each reset alone and both together, at the minimum length, in mid-traffic with ``tready`` low, from a random
        state, with an access in the first cycle after each reset ends. A sweep moves the fall and the release of the

@@ -21,6 +21,7 @@ READ_TO_PLAN = 3
 parser = argparse.ArgumentParser()
 parser.add_argument("cases", nargs="*", help="bench cases, by default every run that design.json lists")
 parser.add_argument("--build", default=os.path.join(ROOT, "build", "latency"))
+parser.add_argument("--rtl-root", default=ROOT, help="tree holding design.json, its files and the cases, for a patched copy")
 parser.add_argument("--limit", type=int, default=LIMIT)
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=600)
@@ -187,10 +188,11 @@ flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
     finish(False, "FLOW_HOME is not set")
 kit = os.path.join(flow_home, "platforms", "asap7", "verilog")
-with open(os.path.join(ROOT, "design.json")) as handle:
+source = os.path.abspath(arguments.rtl_root)
+with open(os.path.join(source, "design.json")) as handle:
     design = json.load(handle)
-rtl = [os.path.join(ROOT, name) for name in design["files"]]
-bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
+rtl = [os.path.join(source, name) for name in design["files"]]
+bench = [os.path.join(source, name) for name in design["bench"]["files"]]
 cells = [
     os.path.join(ROOT, "tests", "occ", "kit_sl_cells.v"),
     os.path.join(kit, "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
@@ -199,7 +201,7 @@ cells = [
 kit_memories = [os.path.join(kit, name + ".v") for name in ("fakeram_32x46", "fakeram_256x128")]
 harness = os.path.join(ROOT, "tests", "latency", "gvrx_latency_tb.sv")
 cases = arguments.cases or [re.sub(r"^\+test=", "", plusarg) for plusarg in design["bench"]["plusargs"]]
-case_dirs = [os.path.join(ROOT, "tests", "cases", case) for case in cases]
+case_dirs = [os.path.join(source, "tests", "cases", case) for case in cases]
 missing = [path for path in rtl + bench + cells + kit_memories + [harness] + case_dirs if not os.path.exists(path)]
 if missing:
     finish(False, f"missing {', '.join(missing)}")
@@ -247,7 +249,7 @@ for case in cases:
     try:
         with open(run_log, "w") as log:
             result = subprocess.run([binary, f"+test={case}", f"+latency_log={events}"], stdout=log,
-                                    stderr=subprocess.STDOUT, cwd=ROOT, timeout=arguments.timeout)
+                                    stderr=subprocess.STDOUT, cwd=source, timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
         print(f"latency_check: {case}: ran past {arguments.timeout} s")
         summary.append(f"{case} timed out")

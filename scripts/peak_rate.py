@@ -21,6 +21,7 @@ parser.add_argument("--goal", type=float, default=GOAL, help="pixels a cycle tha
 parser.add_argument("--agreement", type=float, default=AGREEMENT,
                     help="largest relative difference between the port figure and the FIFO-occupied figure")
 parser.add_argument("--build", default=os.path.join(ROOT, "build", "peak_rate"))
+parser.add_argument("--rtl-root", default=ROOT, help="tree holding design.json, its files and the cases, for a patched copy")
 parser.add_argument("--probe", default=os.path.join(ROOT, "tests", "peak", "gvrx_peak_probe.sv"))
 parser.add_argument("--seed", type=int, default=1, help="Verilator seed for the random start state")
 parser.add_argument("--jobs", type=int, default=2)
@@ -44,10 +45,11 @@ flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
     finish(False, "FLOW_HOME is not set")
 kit = os.path.join(flow_home, "platforms", "asap7", "verilog")
-with open(os.path.join(ROOT, "design.json")) as handle:
+source = os.path.abspath(arguments.rtl_root)
+with open(os.path.join(source, "design.json")) as handle:
     design = json.load(handle)
-rtl = [os.path.join(ROOT, name) for name in design["files"]]
-bench = [os.path.join(ROOT, name) for name in design["bench"]["files"]]
+rtl = [os.path.join(source, name) for name in design["files"]]
+bench = [os.path.join(source, name) for name in design["bench"]["files"]]
 cells = [
     os.path.join(ROOT, "tests", "occ", "kit_sl_cells.v"),
     os.path.join(kit, "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v"),
@@ -55,7 +57,7 @@ cells = [
 ]
 kit_memories = [os.path.join(kit, name + ".v") for name in ("fakeram_32x46", "fakeram_256x128")]
 probe = os.path.abspath(arguments.probe)
-case_dir = os.path.join(ROOT, "tests", "cases", "peak")
+case_dir = os.path.join(source, "tests", "cases", "peak")
 missing = [path for path in rtl + bench + cells + kit_memories + [probe, case_dir] if not os.path.exists(path)]
 if missing:
     finish(False, f"missing {', '.join(missing)}")
@@ -90,8 +92,8 @@ command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-
            "--x-initial", "unique", "--x-assign", "unique", "--Mdir", object_dir, "--top-module",
            design["bench"]["top"], "-o", "bench", "-j", str(arguments.jobs),
            "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-           "-I" + os.path.join(ROOT, "tb", "macros"), "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl"),
-           "-I" + ROOT] + memories + cells + rtl + bench + [probe]
+           "-I" + os.path.join(source, "tb", "macros"), "-I" + os.path.join(source, "tb"), "-I" + os.path.join(source, "rtl"),
+           "-I" + source] + memories + cells + rtl + bench + [probe]
 with open(build_log, "w") as log:
     result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
 if result.returncode != 0 or not os.path.isfile(binary):
@@ -107,7 +109,7 @@ run_log = os.path.join(arguments.build, "peak.log")
 try:
     with open(run_log, "w") as log:
         result = subprocess.run([binary, "+test=peak", f"+verilator+seed+{arguments.seed}"], stdout=log,
-                                stderr=subprocess.STDOUT, cwd=ROOT, timeout=arguments.timeout)
+                                stderr=subprocess.STDOUT, cwd=source, timeout=arguments.timeout)
 except subprocess.TimeoutExpired:
     finish(False, f"the run went past {arguments.timeout} s, see {run_log}")
 say(f"ran in {time.time() - started:.0f} s, exit code {result.returncode}")

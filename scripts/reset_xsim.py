@@ -19,7 +19,7 @@ GVSP_PAYLOAD = 3
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--case", default="formats", help="test case whose first frames are sent")
-parser.add_argument("--rtl-root", default=ROOT, help="tree holding the design.json files, for a modified copy")
+parser.add_argument("--rtl-root", default=ROOT, help="tree holding the design.json files and the cases, for a modified copy")
 parser.add_argument("--build", default=os.path.join(ROOT, "build", "reset_xsim"))
 parser.add_argument("--reset-periods", type=int, default=16)
 parser.add_argument("--idle", type=int, default=2000)
@@ -51,7 +51,7 @@ models = [
 ]
 kit_memories = [os.path.join(kit, name + ".v") for name in ("fakeram_32x46", "fakeram_256x128")]
 harness = os.path.join(ROOT, "tests", "xsim", "gvrx_reset_tb.sv")
-stimulus = os.path.join(ROOT, "tests", "cases", arguments.case, "stim.hex")
+stimulus = os.path.join(arguments.rtl_root, "tests", "cases", arguments.case, "stim.hex")
 missing = [path for path in rtl + models + kit_memories + [harness, stimulus] if not os.path.isfile(path)]
 if missing:
     finish(False, f"missing {', '.join(missing)}")
