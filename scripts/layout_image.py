@@ -69,6 +69,28 @@ for inst in block.getInsts():
         fill(inst.getBBox(), macro_colour)
 print(f"layout_image: {sum(counts.values())} cells drawn, {width} x {height} pixels")
 
+# Mark the cells that MARK_FILES lists (first word of each line), hold buffers apart from the rest
+# Each mark is a square of 5 pixels, because a cell is about two pixels wide in the picture.
+marked = 0
+for path in filter(None, os.environ.get("MARK_FILES", "").split(":")):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            inst = block.findInst(words[0])
+            if inst is None:
+                sys.exit(f"layout_image: no cell {words[0]} in {odb_path}")
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) // 2
+            y = (box.yMin() + box.yMax()) // 2
+            half = int(2.5 / scale)
+            colour = (0, 200, 220) if words[0].startswith("hold") else (230, 0, 200)
+            fill(odb.Rect(x - half, y - half, x + half, y + half), colour)
+            marked += 1
+if marked:
+    print(f"layout_image: {marked} cells marked")
+
 # Write an RGB PNG
 raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
 

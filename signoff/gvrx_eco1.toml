@@ -15,6 +15,8 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_rx_path.u_parse.frame_head[6][6]$_DFFE_PP_", "u_rx_path.u_parse.frame_head[6][7]$_DFFE_PP_"]
+reason = "the two registers that keep bits 7:6 of the payload field, which release 1.1 dropped, are new sinks of the rx_clk tree on the leaf net of bit 5"
 
 # timing modes
 [[mode]]

@@ -1,6 +1,7 @@
 # ECO 1 gate change: drop stream settings outside their ranges
 
-# Every new cell and net takes this prefix, so the change can be found in the layout and the netlist.
+# Every new cell and net takes this prefix, so the change can be found in the layout and the netlist. Cells add
+# cell_ to it, because a netlist can't give a cell and a net one name.
 set eco_prefix eco1_
 set eco_flavor R
 set eco_cells {}
@@ -43,7 +44,7 @@ proc add_cell {name master_name connections} {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $eco_prefix$name]
+  set inst [odb::dbInst_create $block $master ${eco_prefix}cell_$name]
   foreach {pin net} $connections {
     if {[string match "@*" $net]} {
       set net [eco_net $eco_prefix[string range $net 1 end]]

@@ -251,9 +251,17 @@ set report [open $eco_dir/${stage_out}_nets.txt w]
 puts $report [join [lsort [dict keys $nets]] "\n"]
 close $report
 
-# Put back the start's fill where no new cell stands, then fill the rest
+# Keep the routed database before the fill, so a failure below can restart from it
+write_db $eco_dir/${stage_out}_routed.odb
+
+# Put back the start's fill where no new cell stands, and fill what is left of the sites that it held
+# filler_placement would fill every gap again over the fill put back, so the leftover sites are filled here, each
+# piece with the widest fill of its row's flavor that fits.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_sizes {DECAPx10 22 DECAPx6 14 DECAPx4 10 DECAPx2 6 DECAPx1 4 FILLER 2 FILLERxp5 1}
 set kept 0
 set dropped {}
+set added 0
 foreach fill $start_fill {
   lassign $fill name master_name x y orient
   if {[$block findInst $name] ne "NULL"} {
@@ -261,37 +269,47 @@ foreach fill $start_fill {
     continue
   }
   set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set box [$inst getBBox]
-  set overlap 0
+  set x_end [expr {$x + [$master getWidth]}]
+  set y_end [expr {$y + [$master getHeight]}]
+  set taken {}
   foreach cell $new_cells {
-    set other [$cell getBBox]
-    if {[$other xMin] < [$box xMax] && [$box xMin] < [$other xMax] && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
-      set overlap 1
-      break
+    set box [$cell getBBox]
+    if {[$box xMin] < $x_end && $x < [$box xMax] && [$box yMin] < $y_end && $y < [$box yMax]} {
+      lappend taken [list [$box xMin] [$box xMax]]
     }
   }
-  if {$overlap} {
-    odb::dbInst_destroy $inst
-    lappend dropped $name
-  } else {
+  if {[llength $taken] == 0} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     incr kept
+    continue
+  }
+  lappend dropped $name
+  regexp {_ASAP7_75t_(\S+)$} $master_name -> flavor
+  set position $x
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $x_end $x_end]]] {
+    lassign $span taken_start taken_end
+    set sites [expr {($taken_start - $position) / $site_width}]
+    foreach {size width} $fill_sizes {
+      while {$sites >= $width} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor] ${stage_out}_fill_$added]
+        $inst setOrient $orient
+        $inst setLocation $position $y
+        $inst setPlacementStatus PLACED
+        set position [expr {$position + $width * $site_width}]
+        set sites [expr {$sites - $width}]
+        incr added
+      }
+    }
+    set position [expr {max($position, $taken_end)}]
   }
 }
-puts "Fill kept: $kept, removed under new cells: [llength $dropped]"
+puts "Fill kept: $kept, removed under new cells: [llength $dropped], added beside them: $added"
 set report [open $eco_dir/${stage_out}_fill_removed.txt w]
 puts $report [join $dropped "\n"]
 close $report
-set fill_masters {}
-foreach flavor $threshold_flavors {
-  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_masters ${size}_ASAP7_75t_$flavor
-  }
-}
-filler_placement -prefix ${eco_prefix}FILL_ $fill_masters
 check_placement
 global_connect
 
