@@ -824,6 +824,15 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
      - Shift edges while both resets are held, then traffic with ``scan_clk`` parked low, and one capture in
        mid-traffic in which exactly two DMA beats are taken and the MAC beat on offer is taken twice.
 
+The testbench has three known limits, found while the ``config`` cases of release 1.2 were written. It expects the
+frame start flag on a word beat at line 0, offset 0 only when the beat's valid slots start at slot 0, while the
+interface sets it on every such beat, so a case whose packet after a gap lands in the first word of line 0 fails
+against a correct design, and no case does that now. It ends a checkpoint once every expected entry has been seen and
+the outputs have been quiet, counted from the last output beat, so traffic that must be dropped at the very end of a
+run is not watched, and the ``config`` run ends on a delivered frame for that reason. In-order packets are appended,
+so a payload size shows only where a packet after a gap is placed, and every payload setting in ``config`` is
+followed by a gap.
+
 Two Murphi models (``make model``, run with rumur outside CI) check the tracker's rules and the context pipeline. The
 runner ``model/murphi/run.sh`` fails on any error or on a run longer than five minutes, and with ``--literal`` it also
 runs each of the rules below at its first, literal reading and requires the model to fail.
