@@ -28,20 +28,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $eco_dir/final.spef
 
-# Report final slack per mode at both corners
+# Report final slack in functional mode at both corners
+# A second mode's SDC read into the same session crashed OpenSTA (signal 11 in enqueueRefPinInputDelays), so the
+# other modes are left to sign-off.
 read_spef -corner slow $eco_dir/final.spef
 read_spef -corner fast $eco_dir/final.spef
 set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  read_sdc constraints/gvrx_$mode.sdc
-  foreach {corner side} {slow max fast min} {
-    set paths [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
-    if {[llength $paths]} {
-      set path [lindex $paths 0]
-      puts [format "final slack %s %s %s %.1f %s" $mode $corner $side [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
-    }
-  }
+read_sdc constraints/gvrx_func.sdc
+foreach {corner side} {slow max fast min} {
+  set path [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+  puts [format "final slack func %s %s %.1f %s" $corner $side [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
 }
 
 # Stream the GDS
