@@ -106,7 +106,8 @@ names = ["resend_data[53]", "resend_data[54]", "resend_data[55]", "resend_data[5
          "resend_data[124]", "resend_data[125]", "resend_data[126]", "resend_data[127]"]
 reason = "reserved bits of the resend request, zero by the interface"
 
-# Limits of the change, from the ECO's record
+# Limits of the change, from its run record (runs/r13_eco1.rst): 38 cells of the gate change and 115 hold buffers,
+# 332 nets on new cells and 35 more whose wiring the router moved while it cleared their violations
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -114,3 +115,15 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 153
+
+[[goal]]
+figure = "nets_rerouted"
+max = 367
