@@ -86,6 +86,12 @@ foreach inst [$block getInsts] {
 }
 puts "Start: [dict size $start_cells] cells and [llength $start_fill] fill cells"
 
+# Free the sites that fill holds, and start the incremental global route
+# It starts ahead of the gate change, so that the new nets are routed too. Nets made before it had no guides in r13's
+# first ECO, and detailed routing left 13 of them without a wire.
+remove_fillers
+global_route -start_incremental
+
 # Apply the gate change
 set eco_cells {}
 if {$pass eq "change"} {
@@ -134,10 +140,6 @@ foreach inst $eco_cells {
     error "eco: [$inst getName] has no placed neighbour"
   }
 }
-
-# Free the sites that fill holds, and start the incremental global route
-remove_fillers
-global_route -start_incremental
 
 # Repair slew and capacitance that the change broke, then hold to the margin in every mode that the flow constraints
 # cover. Hold repair only adds buffers, and setup keeps a small margin.
@@ -247,6 +249,20 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 puts "Nets rerouted: [dict size $nets]"
+
+# Check that every net on a new cell now has a wire
+set unrouted {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+}
+if {[llength $unrouted]} {
+  error "eco: [llength [lsort -unique $unrouted]] nets on new cells have no wire: [lrange [lsort -unique $unrouted] 0 9]"
+}
 set report [open $eco_dir/${stage_out}_nets.txt w]
 puts $report [join [lsort [dict keys $nets]] "\n"]
 close $report
