@@ -107,7 +107,7 @@ names = ["resend_data[53]", "resend_data[54]", "resend_data[55]", "resend_data[5
 reason = "reserved bits of the resend request, zero by the interface"
 
 # Limits of the change, from its run record (runs/r13_eco1.rst): 38 cells of the gate change and 115 hold buffers,
-# 332 nets on new cells and 35 more whose wiring the router moved while it cleared their violations
+# 332 nets on new cells and 48 more whose wiring the router moved while it cleared their violations
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -126,4 +126,4 @@ max = 153
 
 [[goal]]
 figure = "nets_rerouted"
-max = 367
+max = 380
