@@ -36,6 +36,11 @@ reserved-EtherType frames in the receive stream of its port.
    * - Supply
      - Both hang on the chip grid, and the load of both counts against it (see Power).
 
+Flat timing of a chip with two engines can read hold inside an engine a few picoseconds worse than the block alone
+(4 to 6 ps, as the sign-off tool's closing notes give it), so the block keeps at least 6 ps of hold slack at FF in every mode, and
+release 1.2 keeps +9.1 ps (run r13). Keep that margin in mind when you judge hold at the top, and report any path
+inside the block that reads worse than that in your flat timing.
+
 The pin sides below are for an instance placed in R0. A mirrored instance (MY) has its MAC pins on the east edge, its
 DMA stream on the west edge and ``core_clk`` at the southeast corner.
 
@@ -362,11 +367,12 @@ The chains are ordered by clock leaf after the clock tree is built, so consecuti
 Measured figures
 ================
 
-All figures below are from run r11, on its final layout. Run r12 repeated r11 from an empty build at a later commit
-with the same flow, and its figures are the same (see the README). Timing, clock arrival, IR drop and power come from
-``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
+All figures below are for release 1.2, from run r13 on ECO 1's final layout. Timing, clock arrival, IR drop and
+power come from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
 ``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture pulses from
-``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS.
+``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS. Release 1.1's figures (run r11)
+differ only in hold (+2.2 ps at FF), in its chains (349 to 350 flip-flops on ``rx_clk``) and by 0.1 ps or less in
+the clock figures.
 
 .. list-table::
    :header-rows: 1
@@ -379,56 +385,56 @@ with the same flow, and its figures are the same (see the README). Timing, clock
    * - Setup slack, SS, ``func`` and ``capture``
      - 0 ps
      - +6.7 ps
-     - r11
+     - r13
    * - Setup slack, SS, ``shift``
      - 0 ps
      - +718.1 ps
-     - r11
+     - r13
    * - Hold slack, FF, every mode
      - 0 ps
-     - +2.2 ps
-     - r11
+     - +9.1 ps
+     - r13
    * - ``core_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 294.4 to 327.2 ps at SS, 198.8 to 230.2 ps at FF
-     - r11
+     - 294.4 to 327.1 ps at SS, 198.7 to 230.1 ps at FF
+     - r13
    * - ``rx_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 208.1 to 231.5 ps at SS, 135.0 to 154.2 ps at FF
-     - r11
+     - 208.2 to 231.6 ps at SS, 135.0 to 154.2 ps at FF
+     - r13
    * - Skew, ``core_clk`` and ``rx_clk``
      - 80 ps
-     - 32.8 and 23.4 ps at SS, 31.4 and 19.2 ps at FF
-     - r11
+     - 32.7 and 23.4 ps at SS, 31.4 and 19.2 ps at FF
+     - r13
    * - Clock slew at the register and macro clock pins, TT
      - 60 ps
-     - 56.7 ps
-     - r11
+     - 56.8 ps
+     - r13
    * - Mean clock arrival at the registers, ``core_clk`` and ``rx_clk``, ``func``
      -
-     - 284.7 and 202.1 ps at SS, 195.4 and 132.1 ps at FF
-     - r11
+     - 284.6 and 202.2 ps at SS, 195.3 and 132.2 ps at FF
+     - r13
    * - ``scan_en`` to every SE pin, SS
      - 1,777.78 ps
-     - 1,063.3 ps slack
-     - r11
+     - 1,063.2 ps slack
+     - r13
    * - First capture pulse after the ``scan_en`` fall, SS
      -
      - 3.19 to 4.09 ``core_clk`` and 3.06 to 4.03 ``rx_clk`` periods, two pulses in each of 16 captures per controller
-     - r11
+     - r13
    * - Scan chains
      - 32, within 10%
-     - 25 on ``core_clk`` (342 to 343 flops), 7 on ``rx_clk`` (349 to 350)
-     - r11
+     - 25 on ``core_clk`` (342 to 343 flops), 7 on ``rx_clk`` (349 to 351)
+     - r13
    * - Static IR drop
      - 3% per rail
      - 2.21% on VDD and 1.97% on VSS (15.5 and 13.8 mV) at a FIFO macro (estimate)
-     - r11
+     - r13
    * - Power on the sustained workload, TT
      -
      - 112.0 mW, of which 82.1 mW in the memories by their Liberty (estimate)
-     - r11
+     - r13
    * - Utilization (cells, taps and macros over the core)
      - 54%
      - 53.0%
-     - r11
+     - r13

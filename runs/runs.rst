@@ -138,3 +138,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0 (sign-off)
      - 9,413
      - 53.0%
+   * - r13
+     - Release 1.1 again from an empty build, then ECO 1 on its database: GDS, sign-off of both, views of release 1.2
+     - +6.7
+     - +881.7
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,430
+     - 53.0%

@@ -8,10 +8,43 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX final layout, 220 x 138 um core](runs/r11_final.png)
+![GVRX release 1.2 layout, 220 x 138 um core](runs/r13_eco1.png)
 
-Final layout of run r11: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact` purple,
-line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey.
+Release 1.2's layout from run r13: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
+purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey. ECO 1's
+gate change is marked magenta and its hold buffers cyan.
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 1, made on release 1.1's routed database as a block owner makes a change after
+release. An `OP_STREAM` frame whose settings are out of range (format code 5 to 7, line width below 16, payload bytes
+per packet below 2 or above 9,000) is now dropped whole and changes no setting. Release 1.1 unpacked codes 5 to 7 as
+Mono8 and took the width and payload as they came, with the payload cut to 14 bits (*GVRX interface*, Configuration
+frames). In the same ECO, hold at FF is repaired to at least 6 ps in every mode, so that the flat timing of the NIC,
+which carries two engines, keeps a margin. Nothing else changes.
+
+The RTL, reference model, test case and testbench changes are one patch, `eco/eco1_stream_settings_range.patch`,
+which `make eco` applies to a copy in `build/eco1/src/`. The patched RTL is synthesized by the release's own script
+as the equivalence reference. `flow/eco1/change.tcl` writes the gate change as cells and nets found by query (38
+cells, two of them the registers that keep bits 7:6 of the payload field, stitched into chain 3), and
+`flow/eco1/eco.tcl` places the new cells and hold buffers in free sites with every cell of release 1.1 locked, reroutes
+only the nets that they touch, repairs on its own extracted parasitics what the change broke, and
+`flow/eco1/final.tcl` writes the views. `signoff/gvrx_eco1.toml` signs the ECO off against release 1.1's database with
+a `[frozen]` table (ports, pins, pin order, outline, clock tree and placement kept, the two new tree sinks listed) and
+goals on the frozen figures.
+
+**Release 1.2 is not signed off.** Run r13, `make signoff JOBS=8 RUN=r13` in a clone whose `build/` started empty
+at ccfedd6 and was brought forward to 132cb42 before the stages that read the changed files
+(`runs/r13_eco1.rst`), gave SIGNOFF OPEN for both configurations, each with 29 groups passed and the mutant score as
+the only open item (24 of 30 against 26, the same draw as release 1.1, in `signoff/pending`). The ECO kept every
+cell of release 1.1 in place and added 153 cells: 38 for the change and 115 hold buffers. Hold at FF went from
++2.2 to +9.1 ps in every mode, setup at SS stayed at +6.7 ps, and every own check passed on ECO 1's database. `make
+handoff` built release 1.2's views from that build, and its manifest names r13 and 132cb42. Release 1.2 is commit
+132cb42 as built by r13, and the commits after it change records and documents only.
+
+Release 1.1's RTL, constraints and flow are unchanged, so `make final` still builds release 1.1's database in
+`build/flow/`, and `make signoff` signs off both. Release 1.1's own views come from
+`make handoff HANDOFF=build/handoff_1.1 HANDOFF_FLOW=build/flow HANDOFF_REPORT=build/signoff/gvrx/report.json`.
 
 ## Release 1.1
 
@@ -31,42 +64,46 @@ stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst
 
 ## Targets and results
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Release 1.2 (r13) | Release 1.1 (r11) |
 |---|---|---|---|
-| Setup, SS, every mode | 0 ps slack | +6.7 ps in `func` and `capture`, +718.1 ps in `shift`, sign-off | r11 |
-| Hold, SS and FF, every mode | 0 ps slack | +2.2 ps at FF, sign-off | r11 |
-| Insertion delay per fast clock, every mode | 350 ps | core 327.2 ps, rx 231.5 ps at SS | r11 |
-| Skew per domain, every mode | 80 ps | core 32.8 ps, rx 23.4 ps at SS; 31.4 and 19.2 ps at FF | r11 |
-| Clock slew at TT (sign-off) | 60 ps | 56.7 ps, no pin over | r11 |
-| Utilization in a 1.6:1 core | 54% | 53.0% routed | r11 |
-| SLVT share | 35% of cells | 5.9% | r11 |
-| Signal layers | M1 to M7 | M2 to M7 | r11 |
-| Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | r11 |
-| Scan chains | 32, lengths within 10% | 32, 342 to 350 flops; shift simulation passes | r11 |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 714 ps (1,063.3 ps of slack) | r11 |
-| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | r11 |
-| Cells | about 48,000 planned, corrected to 66,000 | 66,036 synthesized, 67,276 routed | r11 |
-| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | r11 |
-| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | r11 |
-| Coverage | 90% lines and branches | 98.9% lines, 98.6% branches, no exclusions | r11 |
-| Mutants | 26 of 30 | 24 of 30 (open) | r11 |
+| Setup, SS, every mode | 0 ps slack | +6.7 ps in `func` and `capture`, +718.1 ps in `shift`, sign-off | the same |
+| Hold, SS and FF, every mode | 0 ps slack, and 6 ps at FF for flat timing | +9.1 ps at FF, sign-off | +2.2 ps |
+| Insertion delay per fast clock, every mode | 350 ps | core 327.1 ps, rx 231.6 ps at SS | 327.2 and 231.5 ps |
+| Skew per domain, every mode | 80 ps | core 32.7 ps, rx 23.4 ps at SS; 31.4 and 19.2 ps at FF | 32.8, 23.4; 31.4, 19.2 ps |
+| Clock slew at TT (sign-off) | 60 ps | 56.8 ps, no pin over | 56.7 ps |
+| Utilization in a 1.6:1 core | 54% | 53.0% routed | 53.0% |
+| SLVT share | 35% of cells | 5.9% | 5.9% |
+| Signal layers | M1 to M7 | M2 to M7 | the same |
+| Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | the same |
+| Scan chains | 32, lengths within 10% | 32, 342 to 351 flops; shift simulation passes | 342 to 350 |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 714 ps (1,063.2 ps of slack) | 1,063.3 ps of slack |
+| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | the same |
+| Cells | about 48,000 planned, corrected to 66,000 | 65,637 synthesized, 67,429 routed | 66,036 and 67,276 |
+| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | the same |
+| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | the same |
+| Coverage | 90% lines and branches | 98.9% lines, 98.7% branches, no exclusions | 98.9% and 98.6% |
+| Mutants | 26 of 30 | 24 of 30 (open) | 24 of 30 (open) |
+| ECO: cells moved, removed, resized (goals) | 0 | 0, 0, 0 | |
+| ECO: cells added, nets rerouted (goals) | 153, 380 | 153, 380 | |
 
-Every figure above is from run r11 at commit 68d7d75, and run r12 gave the same figures from an empty build at
-15b3cb7, whose flow, RTL and constraints are those of 68d7d75 (`runs/r11_closure_signoff.rst`). Timing, IR and the
-goals come from `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that
-touches a memory rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those
-results are estimates. `runs/signoff.csv` holds r11's main figures, written by
-`signoff run signoff/gvrx.toml --record` on r11's build.
+Every release 1.2 figure is from run r13, built from an empty `build/` at ccfedd6 and brought forward to 132cb42 before
+the stages that read the later changes (`runs/r13_eco1.rst`). Release 1.1's figures are from run r11 at 68d7d75, which
+runs r12 and r13 repeated from empty builds (r13's release 1.1 database is byte-identical). Timing, IR and the goals
+come from `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches
+a memory rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
+estimates. `runs/signoff.csv` holds r11's main figures for `gvrx` and r13's for `gvrx_eco1`, each written by `signoff
+run --record`.
 
-Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r11's final layout (ps; in
-shift from the controller outputs, where the scan clocks are defined):
+Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r13's ECO 1 layout (ps; in
+shift from the controller outputs, where the scan clocks are defined). Release 1.1's figures differ by 0.1 ps at most
+(`runs/r13_eco1.rst`):
 
 | Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
 |---|---|---|---|---|---|
-| `func`, `capture` | `core_clk` | 294.4 to 327.2 | 32.8 | 198.8 to 230.2 | 31.4 |
-| `func`, `capture` | `rx_clk` | 208.1 to 231.5 | 23.4 | 135.0 to 154.2 | 19.2 |
-| `shift` | `scan_clk_core` | 214.4 to 247.1 | 32.7 | 149.6 to 181.1 | 31.5 |
-| `shift` | `scan_clk_rx` | 140.0 to 163.4 | 23.4 | 93.9 to 113.2 | 19.3 |
+| `func`, `capture` | `core_clk` | 294.4 to 327.1 | 32.7 | 198.7 to 230.1 | 31.4 |
+| `func`, `capture` | `rx_clk` | 208.2 to 231.6 | 23.4 | 135.0 to 154.2 | 19.2 |
+| `shift` | `scan_clk_core` | 214.4 to 247.1 | 32.7 | 149.6 to 181.0 | 31.4 |
+| `shift` | `scan_clk_rx` | 140.1 to 163.4 | 23.3 | 94.0 to 113.2 | 19.2 |
 
 ## Planned size
 
@@ -110,11 +147,12 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own checks |
+| `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff` for release 1.1 and for ECO 1's patched copy, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own checks |
 | `make bench` | The testbench's twelve runs on the RTL |
-| `make final` | Clock trees, routing, ECO, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
-| `make signoff` | `make final`, the whole `signoff` run, every own check below and `make handoff`; it fails at the end if any failed |
-| `make handoff` | The hand-off views from the final database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
+| `make final` | Release 1.1: clock trees, routing, timing ECO, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
+| `make eco` | Release 1.2: ECO 1's patched copy and its synthesis, the gate change and hold repair on release 1.1's database, and the final views into `build/eco1/flow/` |
+| `make signoff` | `make final` and `make eco`, the whole `signoff` run of both configurations, every own check below on ECO 1's database and `make handoff`; it fails at the end if any failed |
+| `make handoff` | Release 1.2's hand-off views from ECO 1's database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
 | `make placed` | Synthesis, floorplan, power grid, scan swap, placement, chain stitching and repair into `build/flow/` |
 | `make checks` | Four-state reset simulation, FIFO-read-to-write latency, peak rate, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
@@ -124,8 +162,10 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 
 ## Own checks
 
-These cover what `signoff` does not measure, and run after it in `make signoff`. Each has a deliberate bug in
-`tests/faults/`, registered as a `[[fault]]` in `signoff/gvrx.toml`, on which sign-off's `faults` check sees it fail.
+These cover what `signoff` does not measure, and run after it in `make signoff`, on ECO 1's database and, for the
+RTL simulations, on its patched copy (`--rtl-root build/eco1/src`). Each has a deliberate bug in `tests/faults/`,
+registered as a `[[fault]]` in `signoff/gvrx.toml`, on which sign-off's `faults` check sees it fail on release 1.1's
+build. `signoff/gvrx_eco1.toml` registers no fault, because the checks and their faults are the same.
 
 | Script | What it checks |
 |---|---|
@@ -150,8 +190,9 @@ corner and `scripts/ir_map.py` draws sign-off's static IR drop as a small pictur
 | `tb/`, `tests/` | Testbench, macro model, generated cases, controller, reset and latency harnesses |
 | `model/` | Python reference model and case generator, Murphi models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes and the flow |
-| `flow/` | Synthesis settings and the OpenROAD stages |
-| `signoff/` | Sign-off configuration, the specification's locked limits, open items |
+| `flow/` | Synthesis settings and the OpenROAD stages, with ECO 1's stages in `flow/eco1/` |
+| `eco/` | ECO 1's patch and the design file of its patched copy |
+| `signoff/` | Sign-off configurations of release 1.1 (`gvrx.toml`) and ECO 1 (`gvrx_eco1.toml`), the specification's locked limits, open items |
 | `scripts/` | The project's own checks and the layout picture |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
