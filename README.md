@@ -67,7 +67,7 @@ stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst
 | Target (specification) | Limit | Release 1.2 (r13) | Release 1.1 (r11) |
 |---|---|---|---|
 | Setup, SS, every mode | 0 ps slack | +6.7 ps in `func` and `capture`, +718.1 ps in `shift`, sign-off | the same |
-| Hold, SS and FF, every mode | 0 ps slack, and 6 ps at FF for flat timing | +9.1 ps at FF, sign-off | +2.2 ps |
+| Hold, SS and FF, every mode | 0 ps slack (release 1.2 keeps 6 ps at FF for flat timing) | +9.1 ps at FF, sign-off | +2.2 ps |
 | Insertion delay per fast clock, every mode | 350 ps | core 327.1 ps, rx 231.6 ps at SS | 327.2 and 231.5 ps |
 | Skew per domain, every mode | 80 ps | core 32.7 ps, rx 23.4 ps at SS; 31.4 and 19.2 ps at FF | 32.8, 23.4; 31.4, 19.2 ps |
 | Clock slew at TT (sign-off) | 60 ps | 56.8 ps, no pin over | 56.7 ps |
@@ -76,7 +76,7 @@ stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst
 | Signal layers | M1 to M7 | M2 to M7 | the same |
 | Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | the same |
 | Scan chains | 32, lengths within 10% | 32, 342 to 351 flops; shift simulation passes | 342 to 350 |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 714 ps (1,063.2 ps of slack) | 1,063.3 ps of slack |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 715 ps (1,063.2 ps of slack) | 1,063.3 ps of slack |
 | FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | the same |
 | Cells | about 48,000 planned, corrected to 66,000 | 65,637 synthesized, 67,429 routed | 66,036 and 67,276 |
 | Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | the same |
@@ -88,7 +88,7 @@ stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst
 
 Every release 1.2 figure is from run r13, built from an empty `build/` at ccfedd6 and brought forward to 132cb42 before
 the stages that read the later changes (`runs/r13_eco1.rst`). Release 1.1's figures are from run r11 at 68d7d75, which
-runs r12 and r13 repeated from empty builds (r13's release 1.1 database is byte-identical). Timing, IR and the goals
+runs r12 and r13 repeated from empty builds (r13's release 1.1 DEF and netlist are byte-identical to r12's). Timing, IR and the goals
 come from `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches
 a memory rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
 estimates. `runs/signoff.csv` holds r11's main figures for `gvrx` and r13's for `gvrx_eco1`, each written by `signoff
@@ -136,6 +136,7 @@ in a 1.6:1 rectangle, and the locked limits hold it as the `die_area_um2` goal:
 
 A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. One such change
 followed r07, from a failing gate simulation: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
+Release 1.2's functional change leaves `rtl/` as it is and lives in ECO 1's patch (`runs/r13_eco1.rst`).
 
 ## Tools
 
