@@ -235,8 +235,9 @@ before, and a stream that never had valid settings stays not valid and its packe
 such a frame: codes 5 to 7 unpacked as Mono8, and the width and payload were taken as they came, with the payload cut
 to its low 14 bits. This rule is new in release 1.2.
 
-When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that finds the queue full is dropped, and you must wait for the queue to drain before sending
-more than four configuration frames back to back. At the head of the queue, ``OP_MAP`` writes its map entry in one
+When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that
+finds the queue full is dropped, and you must wait for the queue to drain before sending more than four configuration
+frames back to back. At the head of the queue, ``OP_MAP`` writes its map entry in one
 cycle. ``OP_STREAM`` waits until the FIFO has two free entries and then enters it as a command. While the queue holds a
 command, later packets are dropped, so no packet overtakes a configuration change.
 
