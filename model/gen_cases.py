@@ -74,9 +74,9 @@ def case_workload(seed):
         (9, MONO12P, 640, 4001, Headers(extended=True, block_high=0x0A0B0C0D0E0F)),
         (13, MONO10PACKED, 800, 1501, Headers(ip_options=2)),
         (18, MONO12PACKED, 512, 8999, Headers(vlan=0x0FFE, extended=True, id_high=0x5A)),
-        (22, 5, 333, 997, Headers(trailing=4)),
-        (27, 6, 2048, 8964, Headers()),
-        (31, 7, 100, 555, Headers(ip_options=1, trailing=7)),
+        (22, MONO8, 333, 997, Headers(trailing=4)),
+        (27, MONO8, 2048, 8964, Headers()),
+        (31, MONO8, 100, 555, Headers(ip_options=1, trailing=7)),
     ]
     for stream, fmt, width, payload, headers in setups:
         case.configure(stream, fmt, width, payload, port_of(stream), vlan=headers.vlan)
@@ -125,9 +125,9 @@ def case_formats(seed):
         (11, MONO12P, 256, 37, 1024, 0),
         (14, MONO10PACKED, 160, 8999, 6400, 0),
         (17, MONO12PACKED, 96, 301, 1920, 0),
-        (21, 5, 48, 5, 192, 0),
-        (26, 6, 1000, 8964, 12000, 0),
-        (30, 7, 17, 2, 34, 0),
+        (21, MONO8, 48, 5, 192, 0),
+        (26, MONO8, 1000, 8964, 12000, 0),
+        (30, MONO8, 17, 2, 34, 0),
         (8, MONO10P, 40, 3, 240, 0),
         (19, MONO12P, 16, 2, 32, 0),
         (24, MONO12PACKED, 64, 7, 320, 0),
@@ -497,6 +497,70 @@ def case_config(seed):
     send_block(case, case.block(port_x, MONO8, 64, 8, 256))
     send_block(case, case.block(port_of(d), MONO8, 64, 8, 256))
     send_block(case, case.block(port_of(a), MONO8, 512, 6, 1464))
+
+    # Stream settings on both sides of each range edge. Every dropped frame is followed by traffic that its
+    # values would change, and every taken one by traffic in its new settings.
+    def settings(stream, field2, width, payload, expect, vlan=None, idle=16):
+        result = case.send(stream_frame(stream, field2, width, payload, vlan))
+        if result != expect:
+            raise ModelError("config: settings %02x %d %d of stream %d gave %s, not %s" %
+                             (field2, width, payload, stream, result, expect))
+        case.idle(idle)
+
+    def frame_of(stream, fmt, width, payload, pixels, order=None):
+        block = case.block(port_of(stream), fmt, width, height_for(width, pixels), payload)
+        steps = None if order is None else order + list(range(len(order), block.count + 1)) + ["T"]
+        if send_block(case, block, steps)[-1] != "trailer":
+            raise ModelError("config: frame of stream %d not taken" % stream)
+
+    # format codes 5 to 7 dropped, one with bits 7:3 set behind a VLAN tag, and 4 taken
+    f = 10
+    case.configure(f, MONO10P, 40, 101, port_of(f))
+    for field2, vlan in ((5, None), (0xFE, 0x0042), (7, None)):
+        settings(f, field2, 40, 101, "out of range", vlan)
+        frame_of(f, MONO10P, 40, 101, 400)
+    settings(f, MONO12PACKED, 40, 101, "stream")
+    frame_of(f, MONO12PACKED, 40, 101, 400)
+
+    # width 15 dropped, 16 taken
+    settings(f, MONO12PACKED, 15, 101, "out of range")
+    frame_of(f, MONO12PACKED, 40, 101, 400)
+    settings(f, MONO12PACKED, 16, 101, "stream")
+    frame_of(f, MONO12PACKED, 16, 101, 400)
+
+    # The payload size only shows where a packet after a gap is placed, so every frame here has one. Payload 1 is
+    # dropped inside an open frame, whose next packet follows at once and must be placed.
+    g = 11
+    case.configure(g, MONO10P, 64, 333, port_of(g))
+    block = case.block(port_of(g), MONO10P, 64, 30, 333)
+    send_block(case, block, ["L", 1])
+    settings(g, MONO10P, 64, 1, "out of range", idle=0)
+    send_step(case, block, 3, expect="placed")
+    send_block(case, block, [2] + list(range(4, block.count + 1)) + ["T"])
+
+    # Payload 2 taken, 9,001 dropped, 9,000 taken, 16,386 dropped (2 when cut to 14 bits). The gaps in 2-byte
+    # packets are placed past the first word of the line.
+    late_gap = ["L"] + list(range(1, 19)) + [20, 19]
+    settings(g, MONO10P, 64, 2, "stream")
+    frame_of(g, MONO10P, 64, 2, 64, late_gap)
+    settings(g, MONO10P, 64, 9001, "out of range")
+    frame_of(g, MONO10P, 64, 2, 64, late_gap)
+    settings(g, MONO10P, 64, 9000, "stream")
+    frame_of(g, MONO10P, 64, 9000, 9000, ["L", 2, 1])
+    settings(g, MONO10P, 64, 16386, "out of range")
+    frame_of(g, MONO10P, 64, 9000, 9000, ["L", 2, 1])
+
+    # a mapped stream that was never configured stays not valid
+    for field2, width, payload in ((5, 64, 256), (7, 64, 256), (MONO8, 15, 256), (MONO8, 64, 1), (MONO8, 64, 9001),
+                                   (MONO8, 64, 16386)):
+        settings(9, field2, width, payload, "out of range")
+        results = send_block(case, case.block(0xD009, MONO8, 64, 4, 256))
+        if set(results) != {"invalid"}:
+            raise ModelError("config: stream 9 took a frame after settings %02x %d %d" % (field2, width, payload))
+
+    # End on a delivered frame, because the bench ends its run once the outputs have been quiet, and a frame of
+    # stream 9 still in flight would not be seen.
+    frame_of(f, MONO12PACKED, 16, 101, 64)
     case.end()
     return case
 
@@ -657,14 +721,14 @@ def case_widths(seed):
     case = Case("widths", seed, rng)
     widths = [17, 31, 33, 100, 1000, 1001, 4099]
     stream = 10
-    for fmt in range(6):
+    for number, fmt in enumerate((MONO8, MONO10P, MONO12P, MONO10PACKED, MONO12PACKED, MONO8)):
         for width in widths:
-            if width * 4 > 12000 and fmt not in (MONO8, MONO10P):
+            if width * 4 > 12000 and number > 1:
                 continue
             payload = rng.choice((1464, 1465, 997, 4001))
             case.send(stream_frame(stream, fmt, width, payload))
             case.idle(16)
-            if fmt == 0 and width == widths[0]:
+            if number == 0 and width == widths[0]:
                 case.send(map_frame(stream, port_of(stream), 1))
                 case.idle(16)
             height = max(2, min(6, 2400 // width))

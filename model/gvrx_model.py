@@ -12,6 +12,7 @@ GVSP_LEADER = 1
 GVSP_TRAILER = 2
 GVSP_PAYLOAD = 3
 STREAMS = 32
+WIDTH_MIN = 16
 PAYLOAD_MIN = 2
 PAYLOAD_MAX = 9000
 
@@ -344,7 +345,12 @@ class Engine:
                 self.map[stream] = (field2 & 1, field45)
                 return "map"
             if op == OP_STREAM:
-                self.command(stream, field2 & 7, field45, field67)
+                fmt = field2 & 7
+
+                # drop settings outside their ranges whole, before the command queue
+                if fmt > MONO12PACKED or field45 < WIDTH_MIN or not PAYLOAD_MIN <= field67 <= PAYLOAD_MAX:
+                    return "out of range"
+                self.command(stream, fmt, field45, field67)
                 return "stream"
             return "ignored"
         _, port, kind, block_id, packet_id, length, header_end = parsed
@@ -367,8 +373,6 @@ class Engine:
         state = self.streams[stream]
         if not self.loose and state.in_frame:
             raise ModelError("stream settings changed inside an open frame of stream %d" % stream)
-        if not PAYLOAD_MIN <= payload_bytes <= PAYLOAD_MAX:
-            raise ModelError("stream %d: payload of %d bytes is outside the specified range" % (stream, payload_bytes))
         fresh = StreamState()
         fresh.valid = True
         fresh.fmt = fmt

@@ -31,6 +31,11 @@ package gvrx_pkg;
   localparam logic [2:0] FMT_MONO10PACKED  = 3'd3;
   localparam logic [2:0] FMT_MONO12PACKED  = 3'd4;
 
+  // stream settings ranges
+  localparam logic [15:0] WIDTH_MIN   = 16'd16;
+  localparam logic [15:0] PAYLOAD_MIN = 16'd2;
+  localparam logic [15:0] PAYLOAD_MAX = 16'd9000;
+
   // FIFO entry kinds
   localparam logic [1:0] KIND_PAYLOAD = 2'd0;
   localparam logic [1:0] KIND_DESC    = 2'd1;

@@ -256,6 +256,12 @@ module rx_parse
   logic         payload_event;
   logic         edge_event;
   logic         config_event;
+  logic [15:0]  config_width;
+  logic [15:0]  config_payload;
+  logic         format_bad;
+  logic         width_bad;
+  logic         payload_bad;
+  logic         settings_bad;
 
   assign version = frame_head[0][7:4];
   assign ihl = frame_head[0][3:0];
@@ -292,7 +298,16 @@ module rx_parse
 
   assign payload_event = parse_valid && ip_ok && payload && header_here;
   assign edge_event = parse_valid && parse_last && ip_ok && (leader || trailer) && header_done;
-  assign config_event = parse_valid && parse_last && !parse_user && frame_config && (parse_index != '0 || parse_count >= (frame_vlan ? 6'd26 : 6'd22));
+  // Drop stream settings outside their ranges, with the payload field checked in full before it is cut to 14 bits
+  assign config_width = {frame_head[4], frame_head[5]};
+  assign config_payload = {frame_head[6], frame_head[7]};
+  assign format_bad = frame_head[2][2:0] > FMT_MONO12PACKED;
+  assign width_bad = config_width < WIDTH_MIN;
+  assign payload_bad = config_payload < PAYLOAD_MIN || config_payload > PAYLOAD_MAX;
+  assign settings_bad = frame_head[0] == OP_STREAM && (format_bad || width_bad || payload_bad);
+
+  assign config_event = parse_valid && parse_last && !parse_user && frame_config && (parse_index != '0 || parse_count >= (frame_vlan ? 6'd26 : 6'd22))
+                     && !settings_bad;
 
   always_ff @(posedge clk) begin
     if (rst) begin

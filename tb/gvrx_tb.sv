@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Case folder, moved by a copy of the bench that runs from another tree
+`ifndef GVRX_CASES
+`define GVRX_CASES "tests/cases/"
+`endif
+
 module gvrx_tb;
 
   // case file sizes
@@ -1342,7 +1347,7 @@ module gvrx_tb;
       $display("core_clk period %0.5f ns", core_period);
     end
     trace = $test$plusargs("trace");
-    case_dir = {"tests/cases/", test_name, "/"};
+    case_dir = {`GVRX_CASES, test_name, "/"};
     $readmemh({case_dir, "params.hex"}, params);
     if (params[1] === 'x || params[1] == 0) begin
       $display("BENCH FAIL %s: no case files in %s", test_name, case_dir);
