@@ -23,15 +23,20 @@ Mono8 and took the width and payload as they came, with the payload cut to 14 bi
 frames). In the same ECO, hold at FF is repaired to at least 6 ps in every mode, so that the flat timing of the NIC,
 which carries two engines, keeps a margin. Nothing else changes.
 
-The RTL, reference model, test case and testbench changes are one patch, `eco/eco1_stream_settings_range.patch`,
-which `make eco` applies to a copy in `build/eco1/src/`. The patched RTL is synthesized by the release's own script
-as the equivalence reference. `flow/eco1/change.tcl` writes the gate change as cells and nets found by query (38
-cells, two of them the registers that keep bits 7:6 of the payload field, stitched into chain 3), and
-`flow/eco1/eco.tcl` places the new cells and hold buffers in free sites with every cell of release 1.1 locked, reroutes
-only the nets that they touch, repairs on its own extracted parasitics what the change broke, and
-`flow/eco1/final.tcl` writes the views. `signoff/gvrx_eco1.toml` signs the ECO off against release 1.1's database with
-a `[frozen]` table (ports, pins, pin order, outline, clock tree and placement kept, the two new tree sinks listed) and
-goals on the frozen figures.
+ECO 1 was built as a patch, `eco/eco1_stream_settings_range.patch`, applied to a copy of the sources, and as gate
+changes by query on release 1.1's routed database (`flow/eco1/`), with a sign-off configuration of its own,
+`signoff/gvrx_eco1.toml`, holding release 1.1's placement frozen. Since release 1.2 the patch is folded into `rtl/`,
+`model/`, `tb/` and `tests/cases/`, so the mainline has release 1.2's function with release 1.1's implementation
+scripts, and the ECO build has left the mainline.
+
+To rebuild release 1.2 exactly, check out its commit in a worktree of its own and run its own sign-off there:
+
+    git worktree add ../gvrx-1.2 132cb42
+    cd ../gvrx-1.2 && make signoff JOBS=8
+
+That builds release 1.1 (`make final`), ECO 1 on it (`make eco`), signs off both and writes release 1.2's views with
+`make handoff`. Release 1.1's views come from the same worktree with
+`make handoff HANDOFF=build/handoff_1.1 HANDOFF_FLOW=build/flow HANDOFF_REPORT=build/signoff/gvrx/report.json`.
 
 **Release 1.2 is not signed off.** Run r13, `make signoff JOBS=8 RUN=r13` in a clone whose `build/` started empty
 at ccfedd6 and was brought forward to 132cb42 before the stages that read the changed files
@@ -41,10 +46,6 @@ cell of release 1.1 in place and added 153 cells: 38 for the change and 115 hold
 +2.2 to +9.1 ps in every mode, setup at SS stayed at +6.7 ps, and every own check passed on ECO 1's database. `make
 handoff` built release 1.2's views from that build, and its manifest names r13 and 132cb42. Release 1.2 is commit
 132cb42 as built by r13, and the commits after it change records and documents only.
-
-Release 1.1's RTL, constraints and flow are unchanged, so `make final` still builds release 1.1's database in
-`build/flow/`, and `make signoff` signs off both. Release 1.1's own views come from
-`make handoff HANDOFF=build/handoff_1.1 HANDOFF_FLOW=build/flow HANDOFF_REPORT=build/signoff/gvrx/report.json`.
 
 ## Release 1.1
 
@@ -136,7 +137,7 @@ in a 1.6:1 rectangle, and the locked limits hold it as the `die_area_um2` goal:
 
 A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. One such change
 followed r07, from a failing gate simulation: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
-Release 1.2's functional change leaves `rtl/` as it is and lives in ECO 1's patch (`runs/r13_eco1.rst`).
+Release 1.2's functional change was built as ECO 1's patch (`runs/r13_eco1.rst`) and is now part of `rtl/`.
 
 ## Tools
 
@@ -148,12 +149,11 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff` for release 1.1 and for ECO 1's patched copy, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own checks |
+| `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own RTL checks |
 | `make bench` | The testbench's twelve runs on the RTL |
-| `make final` | Release 1.1: clock trees, routing, timing ECO, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
-| `make eco` | Release 1.2: ECO 1's patched copy and its synthesis, the gate change and hold repair on release 1.1's database, and the final views into `build/eco1/flow/` |
-| `make signoff` | `make final` and `make eco`, the whole `signoff` run of both configurations, every own check below on ECO 1's database and `make handoff`; it fails at the end if any failed |
-| `make handoff` | Release 1.2's hand-off views from ECO 1's database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
+| `make final` | Clock trees, routing, timing ECO, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
+| `make signoff` | `make final`, the whole `signoff` run, every own check below on the final database and `make handoff`; it fails at the end if any failed |
+| `make handoff` | Hand-off views from the final database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
 | `make placed` | Synthesis, floorplan, power grid, scan swap, placement, chain stitching and repair into `build/flow/` |
 | `make checks` | Four-state reset simulation, FIFO-read-to-write latency, peak rate, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
@@ -163,10 +163,9 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 
 ## Own checks
 
-These cover what `signoff` does not measure, and run after it in `make signoff`, on ECO 1's database and, for the
-RTL simulations, on its patched copy (`--rtl-root build/eco1/src`). Each has a deliberate bug in `tests/faults/`,
-registered as a `[[fault]]` in `signoff/gvrx.toml`, on which sign-off's `faults` check sees it fail on release 1.1's
-build. `signoff/gvrx_eco1.toml` registers no fault, because the checks and their faults are the same.
+These cover what `signoff` does not measure, and run after it in `make signoff` on the final database. Each has a
+deliberate bug in `tests/faults/`, registered as a `[[fault]]` in `signoff/gvrx.toml`, on which sign-off's `faults`
+check sees it fail.
 
 | Script | What it checks |
 |---|---|
@@ -191,9 +190,8 @@ corner and `scripts/ir_map.py` draws sign-off's static IR drop as a small pictur
 | `tb/`, `tests/` | Testbench, macro model, generated cases, controller, reset and latency harnesses |
 | `model/` | Python reference model and case generator, Murphi models |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes and the flow |
-| `flow/` | Synthesis settings and the OpenROAD stages, with ECO 1's stages in `flow/eco1/` |
-| `eco/` | ECO 1's patch and the design file of its patched copy |
-| `signoff/` | Sign-off configurations of release 1.1 (`gvrx.toml`) and ECO 1 (`gvrx_eco1.toml`), the specification's locked limits, open items |
+| `flow/` | Synthesis settings and the OpenROAD stages |
+| `signoff/` | Sign-off configuration (`gvrx.toml`), the specification's locked limits, open items |
 | `scripts/` | The project's own checks and the layout picture |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
