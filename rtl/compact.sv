@@ -5,6 +5,7 @@ module compact
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // pixels and compaction fields from unpack
   input  logic                  pixel_valid,
@@ -121,8 +122,8 @@ module compact
   logic [1:0]          port_held;
   logic [1:0]          port_final;
   logic [1:0]          port_merge;
-  logic [7:0]          port_addr [2];
-  logic [255:0]        port_data [2];
+  logic [1:0][7:0]     port_addr;
+  logic [1:0][255:0]   port_data;
 
   // C1: rotate the beat to the fill position and to the line start
   assign by_fill = rotate_up(pixel_data, pixel_fill);
@@ -264,14 +265,42 @@ module compact
   held_slot_free : assert property (@(posedge clk) disable iff (rst) !(|(port_held & bank_write)));
 
   // Keep a write that waits for its read-back word, and fold the word in when it arrives
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_port_hold
+    logic address_load;
+    logic address_clk;
+    logic data_load;
+    logic data_clk;
+
+    // Gate the address and final flag
+    assign address_load = bank_write[bank];
+
+    gvrx_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      port_final[bank] <= bank_final[bank];
+      port_addr[bank]  <= bank_addr[bank];
+    end
+
+    // Gate the word and its merge flag
+    assign data_load = bank_write[bank] || (port_merge[bank] && restore_valid);
+
+    gvrx_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_load),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
       if (bank_write[bank]) begin
-        port_final[bank] <= bank_final[bank];
         port_merge[bank] <= bank_merge[bank];
-        port_addr[bank]  <= bank_addr[bank];
         port_data[bank]  <= bank_data[bank];
-      end else if (port_merge[bank] && restore_valid) begin
+      end else begin
         port_merge[bank] <= 1'b0;
         port_data[bank]  <= port_data[bank] | restored;
       end

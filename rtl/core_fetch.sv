@@ -5,6 +5,7 @@ module core_fetch
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // payload FIFO read port, and its clear by a receive-side reset
   output logic                rd_en,
@@ -327,6 +328,24 @@ module core_fetch
   logic                resid_ok;
   logic                in_acc;
   context_t            image;
+  logic [15:0]         image_width;
+  logic [PAYLOAD_W-1:0] image_payload_bytes;
+  logic [BLOCK_W-1:0]  image_block_id;
+  logic [ID_W-1:0]     image_expected;
+  logic [LINE_W-1:0]   image_line;
+  logic [15:0]         image_offset;
+  logic [8:0]          image_residue;
+  logic [ID_W-1:0]     image_hole_first;
+  logic [ID_W-1:0]     image_hole_last;
+  logic [7:0]          image_hole_tail;
+  logic [7:0]          image_hole_head;
+  logic                image_hole_headless;
+  logic                image_word_open;
+  logic [2:0]          image_group_lines;
+  logic [3:0]          image_group_fill;
+  logic                apply_command;
+  logic                apply_leader;
+  logic                apply_trailer;
   context_t            store_image;
   logic [2:0]          image_format;
   logic [3:0]          image_size;
@@ -670,15 +689,26 @@ module core_fetch
   assign good_end = packet_end & !pkt_skip & end_good;
   assign plan_run = payload_half & !pkt_skip;
 
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      cap_class <= slow_trigger ? entry_class : ENTRY_NONE;
-      cap_skip <= slow_trigger & entry_skip;
-      cap_switch <= slow_trigger & entry_class != ENTRY_NONE & (!active_valid | entry_stream != active_stream);
-      cap_stream <= entry_stream;
-      cap_enabled <= entry_on;
-      cap_data <= rd_data.data[55:0];
-    end
+  // Gate the captured entry
+  logic capture_load;
+  logic capture_clk;
+
+  assign capture_load = hold;
+
+  gvrx_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    cap_class <= slow_trigger ? entry_class : ENTRY_NONE;
+    cap_skip <= slow_trigger & entry_skip;
+    cap_switch <= slow_trigger & entry_class != ENTRY_NONE & (!active_valid | entry_stream != active_stream);
+    cap_stream <= entry_stream;
+    cap_enabled <= entry_on;
+    cap_data <= rd_data.data[55:0];
   end
 
   always_comb begin
@@ -986,65 +1016,283 @@ module core_fetch
 
   assign configure = do_apply & cap_class == ENTRY_COMMAND;
 
-  // The image holds the stream's committed state: a packet changes it only at a good end.
-  always_ff @(posedge clk) begin
+  // The image holds the stream's committed state: a packet changes it only at a good end. Its fields load
+  // under different enables, so each group of fields has its own register and gate.
+  always_comb begin
+    image.width = image_width;
+    image.payload_bytes = image_payload_bytes;
+    image.block_id = image_block_id;
+    image.expected = image_expected;
+    image.line = image_line;
+    image.offset = image_offset;
+    image.residue = image_residue;
+    image.hole_first = image_hole_first;
+    image.hole_last = image_hole_last;
+    image.hole_tail = image_hole_tail;
+    image.hole_head = image_hole_head;
+    image.hole_headless = image_hole_headless;
+    image.word_open = image_word_open;
+    image.group_lines = image_group_lines;
+    image.group_fill = image_group_fill;
+  end
+
+  assign apply_leader = do_apply & cap_class == ENTRY_LEADER;
+  assign apply_trailer = do_apply & cap_class == ENTRY_TRAILER;
+  assign apply_command = do_apply & !apply_leader & !apply_trailer;
+
+  // Gate the stream settings
+  logic image_settings_load;
+  logic image_settings_clk;
+
+  assign image_settings_load = loading | apply_command;
+
+  gvrx_clock_gate u_image_settings_gate (
+    .clk         (clk),
+    .enable      (image_settings_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_settings_clk)
+  );
+
+  always_ff @(posedge image_settings_clk) begin
     if (loading & cap_enabled) begin
-      image <= ctx_entry;
+      image_width <= ctx_entry.width;
+      image_payload_bytes <= ctx_entry.payload_bytes;
+      image_word_open <= ctx_entry.word_open;
+      image_group_lines <= ctx_entry.group_lines;
+      image_group_fill <= ctx_entry.group_fill;
       image_format <= ctx_format;
     end else if (loading) begin
-      image <= '0;
+      image_width <= '0;
+      image_payload_bytes <= '0;
+      image_word_open <= 1'b0;
+      image_group_lines <= '0;
+      image_group_fill <= '0;
       image_format <= FMT_MONO8;
-    end else if (do_apply) begin
-      case (cap_class)
-        ENTRY_LEADER: begin
-          image.block_id <= cap_block;
-          image.expected <= verdict_expected;
-          image.line <= '0;
-          image.offset <= '0;
-          image.residue <= 9'd1;
-          image.hole_first <= '0;
-        end
-        ENTRY_TRAILER: begin
-          image.expected <= '0;
-          if (verdict_open) begin
-            image.hole_first <= verdict_first;
-            image.hole_last <= verdict_last;
-            image.hole_tail <= image_bits;
-            image.hole_headless <= 1'b1;
-          end
-        end
-        default: begin
-          image <= '0;
-          image.width <= cap_width;
-          image.payload_bytes <= cap_payload;
-          image.residue <= 9'd1;
-          image_format <= cap_format;
-        end
-      endcase
     end else begin
-      if (good_end & pkt_fast) begin
-        image.expected <= image.expected + ID_W'(1);
+      image_width <= cap_width;
+      image_payload_bytes <= cap_payload;
+      image_word_open <= 1'b0;
+      image_group_lines <= '0;
+      image_group_fill <= '0;
+      image_format <= cap_format;
+    end
+  end
+
+  // Gate the block ID
+  logic image_block_load;
+  logic image_block_clk;
+
+  assign image_block_load = loading | do_apply & !apply_trailer;
+
+  gvrx_clock_gate u_image_block_gate (
+    .clk         (clk),
+    .enable      (image_block_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_block_clk)
+  );
+
+  always_ff @(posedge image_block_clk) begin
+    if (loading & cap_enabled) begin
+      image_block_id <= ctx_entry.block_id;
+    end else if (!loading & apply_leader) begin
+      image_block_id <= cap_block;
+    end else begin
+      image_block_id <= '0;
+    end
+  end
+
+  // Gate the expected packet ID
+  logic image_expected_load;
+  logic image_expected_clk;
+
+  assign image_expected_load = loading | do_apply | good_end;
+
+  gvrx_clock_gate u_image_expected_gate (
+    .clk         (clk),
+    .enable      (image_expected_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_expected_clk)
+  );
+
+  always_ff @(posedge image_expected_clk) begin
+    if (loading & cap_enabled) begin
+      image_expected <= ctx_entry.expected;
+    end else if (loading) begin
+      image_expected <= '0;
+    end else if (apply_leader) begin
+      image_expected <= verdict_expected;
+    end else if (do_apply) begin
+      image_expected <= '0;
+    end else if (pkt_fast) begin
+      image_expected <= image_expected + ID_W'(1);
+    end else begin
+      image_expected <= verdict_expected;
+    end
+  end
+
+  // Gate the committed position
+  logic image_position_load;
+  logic image_position_clk;
+
+  assign image_position_load = loading | do_apply & !apply_trailer | !do_apply & end_apply;
+
+  gvrx_clock_gate u_image_position_gate (
+    .clk         (clk),
+    .enable      (image_position_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_position_clk)
+  );
+
+  always_ff @(posedge image_position_clk) begin
+    if (loading & cap_enabled) begin
+      image_line <= ctx_entry.line;
+      image_offset <= ctx_entry.offset;
+    end else if (loading | do_apply) begin
+      image_line <= '0;
+      image_offset <= '0;
+    end else begin
+      image_line <= cur_line;
+      image_offset <= cur_offset;
+    end
+  end
+
+  // Gate the residue
+  logic image_residue_load;
+  logic image_residue_clk;
+
+  assign image_residue_load = loading | do_apply & !apply_trailer
+                            | !do_apply & tail_merge & tail_dest == TAIL_RESIDUE;
+
+  gvrx_clock_gate u_image_residue_gate (
+    .clk         (clk),
+    .enable      (image_residue_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_residue_clk)
+  );
+
+  always_ff @(posedge image_residue_clk) begin
+    if (loading & cap_enabled) begin
+      image_residue <= ctx_entry.residue;
+    end else if (loading) begin
+      image_residue <= '0;
+    end else if (do_apply) begin
+      image_residue <= 9'd1;
+    end else begin
+      image_residue <= residue_marker(tail_length, tail.bits[7:0]);
+    end
+  end
+
+  // Gate the hole start
+  logic image_hole_first_load;
+  logic image_hole_first_clk;
+
+  assign image_hole_first_load = loading | do_apply & (!apply_trailer | verdict_open)
+                               | !do_apply & good_end & !pkt_fast;
+
+  gvrx_clock_gate u_image_hole_first_gate (
+    .clk         (clk),
+    .enable      (image_hole_first_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_hole_first_clk)
+  );
+
+  always_ff @(posedge image_hole_first_clk) begin
+    if (loading & cap_enabled) begin
+      image_hole_first <= ctx_entry.hole_first;
+    end else if (loading | do_apply & !apply_trailer) begin
+      image_hole_first <= '0;
+    end else begin
+      image_hole_first <= verdict_first;
+    end
+  end
+
+  // Gate the hole end
+  logic image_hole_last_load;
+  logic image_hole_last_clk;
+
+  assign image_hole_last_load = loading | apply_trailer & verdict_open | apply_command
+                              | !do_apply & good_end & !pkt_fast;
+
+  gvrx_clock_gate u_image_hole_last_gate (
+    .clk         (clk),
+    .enable      (image_hole_last_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_hole_last_clk)
+  );
+
+  always_ff @(posedge image_hole_last_clk) begin
+    if (loading & cap_enabled) begin
+      image_hole_last <= ctx_entry.hole_last;
+    end else if (loading | apply_command) begin
+      image_hole_last <= '0;
+    end else begin
+      image_hole_last <= verdict_last;
+    end
+  end
+
+  // Gate the tail bits before the hole
+  logic image_hole_tail_load;
+  logic image_hole_tail_clk;
+
+  assign image_hole_tail_load = loading | apply_trailer & verdict_open | apply_command
+                              | !do_apply & (good_end & !pkt_fast & verdict_open | tail_merge & tail_dest == TAIL_HOLE);
+
+  gvrx_clock_gate u_image_hole_tail_gate (
+    .clk         (clk),
+    .enable      (image_hole_tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_hole_tail_clk)
+  );
+
+  always_ff @(posedge image_hole_tail_clk) begin
+    if (loading & cap_enabled) begin
+      image_hole_tail <= ctx_entry.hole_tail;
+    end else if (loading | apply_command) begin
+      image_hole_tail <= '0;
+    end else if (do_apply) begin
+      image_hole_tail <= image_bits;
+    end else if (tail_merge & tail_dest == TAIL_HOLE) begin
+      image_hole_tail <= tail.bits[7:0];
+    end else begin
+      image_hole_tail <= image_bits;
+    end
+  end
+
+  // Gate the head bits after the hole
+  logic image_hole_head_load;
+  logic image_hole_head_clk;
+
+  assign image_hole_head_load = loading | apply_command | !do_apply & good_end & !pkt_fast & verdict_open;
+
+  gvrx_clock_gate u_image_hole_head_gate (
+    .clk         (clk),
+    .enable      (image_hole_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (image_hole_head_clk)
+  );
+
+  always_ff @(posedge image_hole_head_clk) begin
+    if (loading & cap_enabled) begin
+      image_hole_head <= ctx_entry.hole_head;
+    end else if (loading | apply_command) begin
+      image_hole_head <= '0;
+    end else begin
+      image_hole_head <= pkt_first ? head_now : captured_head;
+    end
+  end
+
+  // hole flag, too small to gate
+  always_ff @(posedge clk) begin
+    if (loading & cap_enabled) begin
+      image_hole_headless <= ctx_entry.hole_headless;
+    end else if (loading | apply_command) begin
+      image_hole_headless <= 1'b0;
+    end else if (apply_trailer) begin
+      if (verdict_open) begin
+        image_hole_headless <= 1'b1;
       end
-      if (good_end & !pkt_fast) begin
-        image.expected <= verdict_expected;
-        image.hole_first <= verdict_first;
-        image.hole_last <= verdict_last;
-        if (verdict_open) begin
-          image.hole_tail <= image_bits;
-          image.hole_head <= pkt_first ? head_now : captured_head;
-          image.hole_headless <= 1'b0;
-        end
-      end
-      if (end_apply) begin
-        image.line <= cur_line;
-        image.offset <= cur_offset;
-      end
-      if (tail_merge & tail_dest == TAIL_RESIDUE) begin
-        image.residue <= residue_marker(tail_length, tail.bits[7:0]);
-      end
-      if (tail_merge & tail_dest == TAIL_HOLE) begin
-        image.hole_tail <= tail.bits[7:0];
-      end
+    end else if (!do_apply & good_end & !pkt_fast & verdict_open) begin
+      image_hole_headless <= 1'b0;
     end
   end
 
@@ -1152,22 +1400,53 @@ module core_fetch
     end
   end
 
-  // first beat of the packet
-  always_ff @(posedge clk) begin
-    if (fast) begin
-      pkt_load <= !resid_ok;
-      pkt_load_bits <= image_bits;
-      pkt_skip_head <= 1'b0;
-    end
+  // Gate the first beat of the packet
+  logic first_beat_load;
+  logic first_beat_clk;
+
+  assign first_beat_load = fast | do_setup;
+
+  gvrx_clock_gate u_first_beat_gate (
+    .clk         (clk),
+    .enable      (first_beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_beat_clk)
+  );
+
+  always_ff @(posedge first_beat_clk) begin
     if (do_setup) begin
       pkt_load <= verdict_placed | !resid_ok;
       pkt_load_bits <= !verdict_placed ? image_bits : (verdict_resent ? image.hole_tail : 8'd0);
       pkt_skip_head <= verdict_placed & !verdict_resent & placed_r != 4'd0;
+    end else begin
+      pkt_load <= !resid_ok;
+      pkt_load_bits <= image_bits;
+      pkt_skip_head <= 1'b0;
+    end
+  end
+
+  // head bits to skip after a gap
+  always_ff @(posedge clk) begin
+    if (do_setup) begin
       pkt_head <= image_size - placed_r;
     end
-    if (plan_run & pkt_first) begin
-      captured_head <= head_now;
-    end
+  end
+
+  // Gate the head bits of the first half
+  logic captured_head_load;
+  logic captured_head_clk;
+
+  assign captured_head_load = plan_run & pkt_first;
+
+  gvrx_clock_gate u_captured_head_gate (
+    .clk         (clk),
+    .enable      (captured_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (captured_head_clk)
+  );
+
+  always_ff @(posedge captured_head_clk) begin
+    captured_head <= head_now;
   end
 
   // placement from the divider
@@ -1181,13 +1460,24 @@ module core_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place_done) begin
-      placed_line <= place_line;
-      placed_offset <= place_offset;
-      placed_r <= place_residue;
-      placed_overflow <= place_overflow;
-    end
+  // Gate the placement
+  logic placed_load;
+  logic placed_clk;
+
+  assign placed_load = place_done;
+
+  gvrx_clock_gate u_placed_gate (
+    .clk         (clk),
+    .enable      (placed_load),
+    .test_enable (scan_en),
+    .gated_clk   (placed_clk)
+  );
+
+  always_ff @(posedge placed_clk) begin
+    placed_line <= place_line;
+    placed_offset <= place_offset;
+    placed_r <= place_residue;
+    placed_overflow <= place_overflow;
   end
 
   // A packet after a gap starts at the next whole pixel.
@@ -1195,7 +1485,20 @@ module core_fetch
 
   // Planning position
 
-  always_ff @(posedge clk) begin
+  // Gate the position
+  logic position_load;
+  logic position_clk;
+
+  assign position_load = plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER;
+
+  gvrx_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (plan_fire) begin
       cur_r <= r_next;
       cur_line <= step.line;
@@ -1216,7 +1519,7 @@ module core_fetch
         cur_line <= placed_line;
         cur_offset <= placed_offset + 16'(placed_step);
       end
-    end else if (do_apply & cap_class == ENTRY_LEADER) begin
+    end else begin
       cur_r <= 4'd0;
       cur_line <= '0;
       cur_offset <= '0;
@@ -1224,8 +1527,20 @@ module core_fetch
     end
   end
 
-  // pixels left in the line; reset because the slot reservation reads it before the first packet
-  always_ff @(posedge clk) begin
+  // Gate the pixels left in the line, reset because the slot reservation reads it before the first packet
+  logic remaining_load;
+  logic remaining_clk;
+
+  assign remaining_load = rst | plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER;
+
+  gvrx_clock_gate u_remaining_gate (
+    .clk         (clk),
+    .enable      (remaining_load),
+    .test_enable (scan_en),
+    .gated_clk   (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
     if (rst) begin
       cur_rem <= '0;
     end else if (plan_fire) begin
@@ -1236,7 +1551,7 @@ module core_fetch
       cur_rem <= image.width;
     end else if (do_setup) begin
       cur_rem <= image.width - placed_offset - 16'(placed_step);
-    end else if (do_apply & cap_class == ENTRY_LEADER) begin
+    end else begin
       cur_rem <= image.width;
     end
   end
@@ -1296,18 +1611,43 @@ module core_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (loading) begin
-      rebuild_lines <= ctx_entry.group_lines;
-      rebuild_words <= 12'(({1'b0, ctx_entry.width} + 17'd15) >> 4);
-      rebuild_index <= ctx_entry.offset[15:4] - 12'(load_slot[2:0]);
-      rebuild_fill <= ctx_entry.group_fill;
-    end
-    if (rebuild == 2'd1) begin
-      rebuild_product <= (rebuild_lines[0] ? rebuild_words : 12'd0)
-                       + (rebuild_lines[1] ? rebuild_words << 1 : 12'd0)
-                       + (rebuild_lines[2] ? rebuild_words << 2 : 12'd0);
-    end
+  // Gate the loaded group start
+  logic rebuild_source_load;
+  logic rebuild_source_clk;
+
+  assign rebuild_source_load = loading;
+
+  gvrx_clock_gate u_rebuild_source_gate (
+    .clk         (clk),
+    .enable      (rebuild_source_load),
+    .test_enable (scan_en),
+    .gated_clk   (rebuild_source_clk)
+  );
+
+  always_ff @(posedge rebuild_source_clk) begin
+    rebuild_lines <= ctx_entry.group_lines;
+    rebuild_words <= 12'(({1'b0, ctx_entry.width} + 17'd15) >> 4);
+    rebuild_index <= ctx_entry.offset[15:4] - 12'(load_slot[2:0]);
+    rebuild_fill <= ctx_entry.group_fill;
+  end
+
+  // Gate the lines-back product
+  logic rebuild_product_load;
+  logic rebuild_product_clk;
+
+  assign rebuild_product_load = rebuild == 2'd1;
+
+  gvrx_clock_gate u_rebuild_product_gate (
+    .clk         (clk),
+    .enable      (rebuild_product_load),
+    .test_enable (scan_en),
+    .gated_clk   (rebuild_product_clk)
+  );
+
+  always_ff @(posedge rebuild_product_clk) begin
+    rebuild_product <= (rebuild_lines[0] ? rebuild_words : 12'd0)
+                     + (rebuild_lines[1] ? rebuild_words << 1 : 12'd0)
+                     + (rebuild_lines[2] ? rebuild_words << 2 : 12'd0);
   end
 
   // Group tracking and bursts
@@ -1365,8 +1705,23 @@ module core_fetch
   assign f3_done0 = f3_valid & f3_words != 2'd0 & f3_slot[2:0] == 3'd7;
   assign f3_done1 = f3_valid & f3_words == 2'd2 & f3_slot1[2:0] == 3'd7;
 
-  // record where a group's first word starts
-  always_ff @(posedge clk) begin
+  // Gate the start of a group's first word
+  logic group_start_load;
+  logic group_start_clk;
+
+  assign group_start_load = f3_valid & f3_w0_start & f3_slot[2:0] == 3'd0
+                          | f3_valid & f3_w1_start & f3_slot1[2:0] == 3'd0
+                          | f3_valid & f3_w2_start & f3_slot2 == 3'd0
+                          | rebuild == 2'd2;
+
+  gvrx_clock_gate u_group_start_gate (
+    .clk         (clk),
+    .enable      (group_start_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_start_clk)
+  );
+
+  always_ff @(posedge group_start_clk) begin
     if (f3_valid & f3_w0_start & f3_slot[2:0] == 3'd0) begin
       group_line <= f3_line;
       group_word <= f3_word;
@@ -1379,7 +1734,7 @@ module core_fetch
       group_line <= f3_line + LINE_W'(1);
       group_word <= 12'd0;
       group_fill <= 4'd0;
-    end else if (rebuild == 2'd2) begin
+    end else begin
       group_line <= image.line - LINE_W'(rebuild_lines);
       group_word <= rebuild_product + rebuild_index;
       group_fill <= rebuild_fill;
@@ -1396,11 +1751,23 @@ module core_fetch
   assign f3_done_record = (f3_done0 | f3_done1) & !group_opened[f3_done_group]
                         & !(open_due & due_group == f3_done_group);
 
-  // payload bytes of the packet not yet planned
-  always_ff @(posedge clk) begin
+  // Gate the payload bytes of the packet not yet planned
+  logic packet_left_load;
+  logic packet_left_clk;
+
+  assign packet_left_load = entry_start | plan_run;
+
+  gvrx_clock_gate u_packet_left_gate (
+    .clk         (clk),
+    .enable      (packet_left_load),
+    .test_enable (scan_en),
+    .gated_clk   (packet_left_clk)
+  );
+
+  always_ff @(posedge packet_left_clk) begin
     if (entry_start) begin
       pkt_left <= desc_bytes;
-    end else if (plan_run) begin
+    end else begin
       pkt_left <= pkt_left - PAYLOAD_W'(rd_data.side.count);
     end
   end
@@ -1531,6 +1898,7 @@ module core_fetch
   packet_tracker u_tracker (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .check            (check),
     .check_type       (cap_type),
     .check_stream     (cap_stream),

@@ -5,6 +5,7 @@ module dma_out
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // bursts from core_fetch, in order; an opened burst has 8 words unless an amend follows it
   input  logic                 burst_valid,
@@ -100,7 +101,7 @@ module dma_out
   endfunction
 
   record_t             incoming;
-  record_t             records [RECORDS];
+  record_t [RECORDS-1:0] records;
   logic [RECORD_W-1:0] record_read;
   logic [RECORD_W-1:0] record_write;
   logic [RECORD_W:0]   record_count;
@@ -166,8 +167,8 @@ module dma_out
   beat_t               stage_beat [3];
   logic [191:0]        arrival_data;
 
-  beat_t               queue_beat [QUEUE];
-  logic [191:0]        queue_data [QUEUE];
+  beat_t [QUEUE-1:0]   queue_beat;
+  logic [QUEUE-1:0][191:0] queue_data;
   logic [2:0]          queue_head;
   logic [2:0]          queue_tail;
   logic [2:0]          queue_count;
@@ -217,9 +218,22 @@ module dma_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_push) begin
-      records[record_write] <= incoming;
+  // Gate each record
+  for (genvar i = 0; i < RECORDS; i++) begin : gen_record
+    logic record_load;
+    logic record_clk;
+
+    assign record_load = record_push && record_write == RECORD_W'(i);
+
+    gvrx_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      records[i] <= incoming;
     end
   end
 
@@ -486,10 +500,22 @@ module dma_out
 
   // Write every arrival at the tail, and count it only when it does not go straight to the
   // output, so that tready reaches the queue pointers and not the queue's write enables.
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      queue_beat[queue_tail] <= stage_beat[2];
-      queue_data[queue_tail] <= arrival_data;
+  for (genvar i = 0; i < QUEUE; i++) begin : gen_queue
+    logic queue_load;
+    logic queue_clk;
+
+    assign queue_load = stage_valid[2] && queue_tail == 3'(i);
+
+    gvrx_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_load),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_beat[i] <= stage_beat[2];
+      queue_data[i] <= arrival_data;
     end
   end
 

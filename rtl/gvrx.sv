@@ -146,6 +146,7 @@ module gvrx
   rx_path u_rx_path (
     .clk            (rx_gclk),
     .rst            (rx_rst),
+    .scan_en        (scan_en),
     .fifo_rst       (rx_peer_rst),
     .rx_axis_tdata  (rx_axis_tdata),
     .rx_axis_tkeep  (rx_axis_tkeep),
@@ -178,6 +179,7 @@ module gvrx
   core_fetch u_core_fetch (
     .clk           (core_gclk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .rd_en         (fifo_rd_en),
     .rd_high       (fifo_rd_high),
     .rd_data       (fifo_rd_data),
@@ -205,6 +207,7 @@ module gvrx
   unpack u_unpack (
     .clk               (core_gclk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .command           (beat_cmd),
     .tail              (tail),
     .pixel_valid       (pixel_valid),
@@ -225,6 +228,7 @@ module gvrx
   compact u_compact (
     .clk               (core_gclk),
     .rst               (core_rst),
+    .scan_en           (scan_en),
     .pixel_valid       (pixel_valid),
     .pixel_beat        (pixel_beat),
     .pixel_data        (pixel_data),
@@ -249,6 +253,7 @@ module gvrx
   line_buffer u_line_buffer (
     .clk           (core_gclk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .write         (lb_write),
     .written_valid (written_valid),
     .written_addr  (written_addr),
@@ -268,6 +273,7 @@ module gvrx
   dma_out u_dma_out (
     .clk             (core_gclk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .burst_valid     (burst_valid),
     .burst           (burst),
     .burst_open      (burst_open),

@@ -3,6 +3,7 @@
 module gvrx_line_ram (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // access, registered here before the macro
   input  logic         enable,
@@ -56,10 +57,21 @@ module gvrx_line_ram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      read_data <= ram_rd;
-    end
+  // Gate the read word
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = reading;
+
+  gvrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= ram_rd;
   end
 
 endmodule

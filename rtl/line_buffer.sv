@@ -5,6 +5,7 @@ module line_buffer
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   // word writes from compact, one port a bank
   input  lb_write_t [1:0] write,
@@ -56,6 +57,7 @@ module line_buffer
       gvrx_line_ram ram (
         .clk        (clk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .enable     (access[bank]),
         .write      (write[bank].en),
         .address    (access_addr[bank]),

@@ -5,6 +5,7 @@ module packet_tracker
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // rules for one descriptor, with its stream's state
   input  logic                 check,
@@ -104,43 +105,53 @@ module packet_tracker
   assign hole_single = state_first == state_last;
   assign id_before = check_id - ID_W'(1);
 
-  // verdict
-  always_ff @(posedge clk) begin
-    if (check) begin
-      verdict_run <= in_order | gap | resent;
-      verdict_placed <= gap | resent;
-      verdict_resent <= resent;
-      verdict_leader <= leader;
-      verdict_trailer <= trailer;
-      verdict_close <= leader & frame_open | trailer;
-      verdict_open <= opens;
-      verdict_tail_end <= resent & !hole_single;
-      verdict_complete <= resent & hole_single & !state_headless;
-      if (leader) begin
-        verdict_expected <= ID_W'(1);
-      end else if (trailer) begin
-        verdict_expected <= '0;
-      end else if (in_order) begin
-        verdict_expected <= state_expected + ID_W'(1);
-      end else if (gap) begin
-        verdict_expected <= check_id + ID_W'(1);
-      end else begin
-        verdict_expected <= state_expected;
-      end
-      if (leader | resent & hole_single) begin
-        verdict_first <= '0;
-      end else if (opens) begin
-        verdict_first <= state_expected;
-      end else if (resent) begin
-        verdict_first <= state_first + ID_W'(1);
-      end else begin
-        verdict_first <= state_first;
-      end
-      if (opens) begin
-        verdict_last <= id_before;
-      end else begin
-        verdict_last <= state_last;
-      end
+  // Gate the verdict
+  logic verdict_load;
+  logic verdict_clk;
+
+  assign verdict_load = check;
+
+  gvrx_clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (verdict_load),
+    .test_enable (scan_en),
+    .gated_clk   (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
+    verdict_run <= in_order | gap | resent;
+    verdict_placed <= gap | resent;
+    verdict_resent <= resent;
+    verdict_leader <= leader;
+    verdict_trailer <= trailer;
+    verdict_close <= leader & frame_open | trailer;
+    verdict_open <= opens;
+    verdict_tail_end <= resent & !hole_single;
+    verdict_complete <= resent & hole_single & !state_headless;
+    if (leader) begin
+      verdict_expected <= ID_W'(1);
+    end else if (trailer) begin
+      verdict_expected <= '0;
+    end else if (in_order) begin
+      verdict_expected <= state_expected + ID_W'(1);
+    end else if (gap) begin
+      verdict_expected <= check_id + ID_W'(1);
+    end else begin
+      verdict_expected <= state_expected;
+    end
+    if (leader | resent & hole_single) begin
+      verdict_first <= '0;
+    end else if (opens) begin
+      verdict_first <= state_expected;
+    end else if (resent) begin
+      verdict_first <= state_first + ID_W'(1);
+    end else begin
+      verdict_first <= state_first;
+    end
+    if (opens) begin
+      verdict_last <= id_before;
+    end else begin
+      verdict_last <= state_last;
     end
   end
 
@@ -148,6 +159,7 @@ module packet_tracker
   place_divider u_divider (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (check & (gap | resent)),
     .packet_id     (check_id),
     .payload_bytes (payload_bytes),
@@ -182,10 +194,21 @@ module packet_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_request) begin
-      held <= request;
-    end
+  // Gate the held request
+  logic held_request_load;
+  logic held_request_clk;
+
+  assign held_request_load = hold_request;
+
+  gvrx_clock_gate u_held_request_gate (
+    .clk         (clk),
+    .enable      (held_request_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_request_clk)
+  );
+
+  always_ff @(posedge held_request_clk) begin
+    held <= request;
   end
 
   assign push = check & trailer_gap & opens | held_valid & packet_done & packet_good;
@@ -205,16 +228,39 @@ module packet_tracker
     end
   end
 
-  // two places, the head drives the port
-  always_ff @(posedge clk) begin
+  // Gate the two places, the head drives the port
+  logic queue_head_load;
+  logic queue_head_clk;
+  logic queue_second_load;
+  logic queue_second_clk;
+
+  assign queue_head_load = push & count_after_pop == 2'd0 | pop;
+  assign queue_second_load = push & count_after_pop == 2'd1;
+
+  gvrx_clock_gate u_queue_head_gate (
+    .clk         (clk),
+    .enable      (queue_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_head_clk)
+  );
+
+  gvrx_clock_gate u_queue_second_gate (
+    .clk         (clk),
+    .enable      (queue_second_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_second_clk)
+  );
+
+  always_ff @(posedge queue_head_clk) begin
     if (push & count_after_pop == 2'd0) begin
       head <= entering;
-    end else if (pop) begin
+    end else begin
       head <= second;
     end
-    if (push & count_after_pop == 2'd1) begin
-      second <= entering;
-    end
+  end
+
+  always_ff @(posedge queue_second_clk) begin
+    second <= entering;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module place_divider
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 start,
   input  logic [ID_W-1:0]      packet_id,
@@ -163,25 +164,14 @@ module place_divider
         product <= '0;
         count <= 5'(PAYLOAD_W / 2 - 1);
       end
-      TRIPLE: begin
-        triple <= {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};
-      end
       MULTIPLY: begin
         product <= product_next;
         multiplier <= multiplier << 2;
         count <= count - 5'd1;
       end
       SCALE: begin
-        pixel_remainder <= 3'd0;
         count <= 5'(PIXEL_W / PIXEL_STEPS - 1);
-        if (pixel_size == 2'd1) begin
-          pixel_shift <= {product, 2'b00};
-        end else begin
-          pixel_shift <= {1'b0, product, 1'b0};
-        end
         if (pixel_size == 2'd0) begin
-          line_remainder <= 17'(product[PRODUCT_W-1:16]);
-          line_shift <= product[15:0];
           // flag a position at line 65536 or beyond
           overflow <= product[PRODUCT_W-1:16] >= (PRODUCT_W-16)'(divisor);
           residue <= 4'd0;
@@ -189,25 +179,90 @@ module place_divider
         end
       end
       DIVIDE_PIXEL: begin
-        pixel_shift <= pixel_shift_next;
-        pixel_remainder <= pixel_remainder_next;
         count <= count - 5'd1;
         if (count == 5'd0) begin
-          line_remainder <= 17'(pixel_shift_next[PIXEL_W-1:16]);
-          line_shift <= pixel_shift_next[15:0];
           overflow <= pixel_shift_next[PIXEL_W-1:16] >= (PIXEL_W-16)'(divisor);
           residue <= pixel_size == 2'd1 ? {pixel_remainder_next, 1'b0} : {pixel_remainder_next[1:0], 2'b00};
           count <= 5'(16 / LINE_STEPS - 1);
         end
       end
       DIVIDE_LINE: begin
-        line_remainder <= line_remainder_next;
-        line_shift <= line_shift_next;
         count <= count - 5'd1;
       end
       default: begin
       end
     endcase
+  end
+
+  // Gate the triple
+  logic triple_load;
+  logic triple_clk;
+
+  assign triple_load = phase == TRIPLE;
+
+  gvrx_clock_gate u_triple_gate (
+    .clk         (clk),
+    .enable      (triple_load),
+    .test_enable (scan_en),
+    .gated_clk   (triple_clk)
+  );
+
+  always_ff @(posedge triple_clk) begin
+    triple <= {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};
+  end
+
+  // Gate the pixel quotient
+  logic pixel_quotient_load;
+  logic pixel_quotient_clk;
+
+  assign pixel_quotient_load = phase == SCALE | phase == DIVIDE_PIXEL;
+
+  gvrx_clock_gate u_pixel_quotient_gate (
+    .clk         (clk),
+    .enable      (pixel_quotient_load),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_quotient_clk)
+  );
+
+  always_ff @(posedge pixel_quotient_clk) begin
+    if (phase == SCALE) begin
+      pixel_remainder <= 3'd0;
+      if (pixel_size == 2'd1) begin
+        pixel_shift <= {product, 2'b00};
+      end else begin
+        pixel_shift <= {1'b0, product, 1'b0};
+      end
+    end else begin
+      pixel_shift <= pixel_shift_next;
+      pixel_remainder <= pixel_remainder_next;
+    end
+  end
+
+  // Gate the line quotient
+  logic line_quotient_load;
+  logic line_quotient_clk;
+
+  assign line_quotient_load = phase == SCALE & pixel_size == 2'd0 | phase == DIVIDE_PIXEL & count == 5'd0
+                            | phase == DIVIDE_LINE;
+
+  gvrx_clock_gate u_line_quotient_gate (
+    .clk         (clk),
+    .enable      (line_quotient_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_quotient_clk)
+  );
+
+  always_ff @(posedge line_quotient_clk) begin
+    if (phase == SCALE) begin
+      line_remainder <= 17'(product[PRODUCT_W-1:16]);
+      line_shift <= product[15:0];
+    end else if (phase == DIVIDE_PIXEL) begin
+      line_remainder <= 17'(pixel_shift_next[PIXEL_W-1:16]);
+      line_shift <= pixel_shift_next[15:0];
+    end else begin
+      line_remainder <= line_remainder_next;
+      line_shift <= line_shift_next;
+    end
   end
 
   assign line = line_shift;

@@ -5,6 +5,7 @@ module rx_config
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // configuration frame, with its last beat
   input  logic                config_valid,
@@ -31,27 +32,41 @@ module rx_config
 
   localparam int DEPTH = 4;
 
-  logic [1:0]           head;
-  logic [1:0]           tail;
-  logic [2:0]           count;
-  logic                 push;
-  logic                 pop;
-  logic                 is_stream [DEPTH];
-  logic [STREAM_W-1:0]  stream [DEPTH];
-  logic [2:0]           flags [DEPTH];
-  logic [15:0]          field [DEPTH];
-  logic [PAYLOAD_W-1:0] payload_bytes [DEPTH];
+  logic [1:0]                       head;
+  logic [1:0]                       tail;
+  logic [2:0]                       count;
+  logic                             push;
+  logic                             pop;
+  logic [DEPTH-1:0]                 is_stream;
+  logic [DEPTH-1:0][STREAM_W-1:0]   stream;
+  logic [DEPTH-1:0][2:0]            flags;
+  logic [DEPTH-1:0][15:0]           field;
+  logic [DEPTH-1:0][PAYLOAD_W-1:0]  payload_bytes;
+  logic [2:0]                       head_flags;
 
   // Queue the known opcodes while there is room
   assign push = config_valid && count != 3'(DEPTH) && (config_opcode == OP_MAP || config_opcode == OP_STREAM);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      is_stream[tail] <= config_opcode == OP_STREAM;
-      stream[tail] <= config_stream;
-      flags[tail] <= config_flags;
-      field[tail] <= config_field;
-      payload_bytes[tail] <= config_bytes;
+  // Gate each queue entry
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && tail == 2'(i);
+
+    gvrx_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      is_stream[i] <= config_opcode == OP_STREAM;
+      stream[i] <= config_stream;
+      flags[i] <= config_flags;
+      field[i] <= config_field;
+      payload_bytes[i] <= config_bytes;
     end
   end
 
@@ -59,7 +74,8 @@ module rx_config
   assign busy = count != '0;
   assign map_write = busy && !is_stream[head];
   assign map_stream = stream[head];
-  assign map_enable = flags[head][0];
+  assign head_flags = flags[head];
+  assign map_enable = head_flags[0];
   assign map_port = field[head];
   assign command_valid = busy && is_stream[head];
   assign pop = map_write || command_taken;

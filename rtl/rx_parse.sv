@@ -5,6 +5,7 @@ module rx_parse
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   // MAC receive stream
   input  logic [255:0]         rx_axis_tdata,
@@ -115,7 +116,7 @@ module rx_parse
   logic [7:0]  frame_head [HEAD_BYTES];
   logic [6:0]  frame_end;
   logic [4:0]  frame_position [FIELDS];
-  logic [31:0] frame_word [FIELDS];
+  logic [FIELDS-1:0][31:0] frame_word;
   logic [20:0] frame_sum;
 
   logic [15:0] sum_mask;
@@ -159,27 +160,48 @@ module rx_parse
   assign word_base = (vlan ? 5'd4 : 5'd3) + 5'(head[0][3:0]);
   assign header_end = (vlan ? 7'd18 : 7'd14) + {1'b0, head[0][3:0], 2'b00};
 
-  always_ff @(posedge clk) begin
-    if (in_valid && first) begin
-      frame_vlan <= vlan;
-      frame_ipv4 <= ether_type == 16'h0800;
-      frame_config <= ether_type == CONFIG_ETHERTYPE;
-      frame_end <= header_end;
-      for (int i = 0; i < HEAD_BYTES; i++) begin
-        frame_head[i] <= head[i];
-      end
-      for (int f = 0; f < FIELDS; f++) begin
-        frame_position[f] <= word_base + field_offset(f);
-      end
+  // Gate the header fields
+  logic header_load;
+  logic header_clk;
+
+  assign header_load = in_valid && first;
+
+  gvrx_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    frame_vlan <= vlan;
+    frame_ipv4 <= ether_type == 16'h0800;
+    frame_config <= ether_type == CONFIG_ETHERTYPE;
+    frame_end <= header_end;
+    for (int i = 0; i < HEAD_BYTES; i++) begin
+      frame_head[i] <= head[i];
+    end
+    for (int f = 0; f < FIELDS; f++) begin
+      frame_position[f] <= word_base + field_offset(f);
     end
   end
 
   // Capture each field word from the beat that holds it
-  always_ff @(posedge clk) begin
-    for (int f = 0; f < FIELDS; f++) begin
-      if (in_valid && !first && in_index == {1'b0, frame_position[f][4:3]}) begin
-        frame_word[f] <= in_data[32*frame_position[f][2:0] +: 32];
-      end
+  for (genvar f = 0; f < FIELDS; f++) begin : gen_field_word
+    logic word_load;
+    logic word_clk;
+
+    assign word_load = in_valid && !first && in_index == {1'b0, frame_position[f][4:3]};
+
+    gvrx_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      frame_word[f] <= in_data[32*frame_position[f][2:0] +: 32];
     end
   end
 

@@ -5,6 +5,7 @@ module rx_path
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         fifo_rst,
 
   // MAC receive stream
@@ -57,6 +58,7 @@ module rx_path
   rx_parse u_parse (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .rx_axis_tdata   (rx_axis_tdata),
     .rx_axis_tkeep   (rx_axis_tkeep),
     .rx_axis_tvalid  (rx_axis_tvalid),
@@ -86,6 +88,7 @@ module rx_path
   rx_stream_map u_map (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .write         (map_write),
     .write_stream  (map_write_stream),
     .write_enable  (map_write_enable),
@@ -98,6 +101,7 @@ module rx_path
   rx_config u_config (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .config_valid  (config_valid),
     .config_opcode (config_opcode),
     .config_stream (config_stream),

@@ -5,6 +5,7 @@ module rx_stream_map
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // entry write from the configuration queue
   input  logic                write,
@@ -19,7 +20,7 @@ module rx_stream_map
 );
 
   logic [STREAMS-1:0] enable;
-  logic [15:0]        port [STREAMS];
+  logic [STREAMS-1:0][15:0] port;
   logic [STREAMS-1:0] match;
   logic [STREAMS-1:0] lowest;
 
@@ -32,9 +33,22 @@ module rx_stream_map
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      port[write_stream] <= write_port;
+  // Gate each port entry
+  for (genvar i = 0; i < STREAMS; i++) begin : gen_port
+    logic port_load;
+    logic port_clk;
+
+    assign port_load = write && write_stream == STREAM_W'(i);
+
+    gvrx_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_load),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port[i] <= write_port;
     end
   end
 

@@ -5,6 +5,7 @@ module unpack
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // planned beats from core_fetch
   input  beat_cmd_t             command,
@@ -153,10 +154,21 @@ module unpack
   // Close the residue loop in this cycle: back-to-back packets of one stream must not stall
   assign loop_enable = command.valid && command.beat;
 
-  always_ff @(posedge clk) begin
-    if (loop_enable) begin
-      residue <= residue_next;
-    end
+  // Gate the residue
+  logic residue_load;
+  logic residue_clk;
+
+  assign residue_load = loop_enable;
+
+  gvrx_clock_gate u_residue_gate (
+    .clk         (clk),
+    .enable      (residue_load),
+    .test_enable (scan_en),
+    .gated_clk   (residue_clk)
+  );
+
+  always_ff @(posedge residue_clk) begin
+    residue <= residue_next;
   end
 
   // Report the residue at packet end
