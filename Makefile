@@ -128,6 +128,29 @@ handoff:
 	  --signoff $(HANDOFF_REPORT) --rules $(PLATFORM)/rcx_patterns.rules --run "$(RUN)" \
 	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
 
+# Power by group, clock domain and unit, from sign-off's own workload activity and parasitics (an analysis)
+POWER_SIGNOFF ?= $(BUILD)/signoff/gvrx
+POWER_OUT     ?= $(BUILD)/power_breakdown
+.PHONY: power_breakdown load_rates
+power_breakdown:
+	mkdir -p $(POWER_OUT)
+	POWER_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(POWER_SIGNOFF)/power/power.tcl | tr -d '"')" \
+	POWER_DB=$(POWER_SIGNOFF)/layout/final.odb POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+	POWER_LOADS=$(POWER_SIGNOFF)/power/ports.sdc POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	POWER_SDC=$(POWER_SIGNOFF)/power/mode.sdc POWER_LIMITS=signoff/gvrx.limits.toml \
+	POWER_REPORT=$(POWER_SIGNOFF)/report.json POWER_OUT=$(POWER_OUT) \
+	  openroad -no_splash -no_init -threads 4 -exit scripts/power_breakdown.tcl | tee $(POWER_OUT)/power_breakdown.txt
+
+# Load rate of each enabled register group on release 1.2's RTL, and each gate's enable duty on this one
+BASELINE_COMMIT := 7cac715
+load_rates:
+	rm -rf $(BUILD)/load_rates/baseline
+	mkdir -p $(BUILD)/load_rates/baseline
+	git archive $(BASELINE_COMMIT) design.json rtl tb tests | tar -x -C $(BUILD)/load_rates/baseline
+	$(PYTHON) scripts/load_rates.py --rtl-root $(BUILD)/load_rates/baseline --build $(BUILD)/load_rates/groups \
+	  | tee $(BUILD)/load_rates/groups.txt
+	$(PYTHON) scripts/load_rates.py --groups /dev/null --gates --build $(BUILD)/load_rates/gates | tee $(BUILD)/load_rates/gates.txt
+
 # constraints and taps on the placed database
 early: placed
 	signoff run $(CONFIG) --early $(BUILD)/flow/placed.odb --out $(BUILD)/signoff/early

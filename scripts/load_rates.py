@@ -330,10 +330,11 @@ for row in groups:
 # Print the groups
 header = ["module", "instance", "group", "width", "clock", "edges", "loads", "rate", "idle_x_width", "decision"]
 if results:
-    print(f"{'instance':<32} {'group':<24} {'width':>5} {'clock':<7} {'edges':>8} {'loads':>8} {'rate':>6} "
+    column = max(len(entry["instance"]) for entry in results)
+    print(f"{'instance':<{column}} {'group':<24} {'width':>5} {'clock':<7} {'edges':>8} {'loads':>8} {'rate':>6} "
           f"{'idle x width':>12}  decision")
     for entry in results:
-        print(f"{entry['instance']:<32} {entry['group']:<24} {entry['width']:>5} {entry['clock']:<7} "
+        print(f"{entry['instance']:<{column}} {entry['group']:<24} {entry['width']:>5} {entry['clock']:<7} "
               f"{entry['edges']:>8} {entry['loads']:>8} {entry['rate']:>6.3f} {entry['idle_x_width']:>12.1f}  "
               f"{entry['decision']}")
 
@@ -354,14 +355,15 @@ if arguments.gates:
 
 # Write the table
 with open(out_path, "w") as handle:
-    handle.write("\t".join(["kind"] + header) + "\n")
+    handle.write("\t".join(["kind"] + header + ["test_enabled", "pulses"]) + "\n")
     for entry in results:
         values = [entry[key] for key in header]
         values = [f"{value:.4f}" if isinstance(value, float) else str(value) for value in values]
-        handle.write("\t".join(["group"] + values) + "\n")
+        handle.write("\t".join(["group"] + values + ["", ""]) + "\n")
+    # A gate's loads are the edges with its enable high, and its rate is the enable duty.
     for where, edges, enabled, duty, test_enabled, pulses in gate_rows:
         handle.write("\t".join(["gate", "gvrx_clock_gate", where, "", "", "clk", str(edges), str(enabled),
-                                f"{duty:.4f}", "", f"test_enable {test_enabled}, pulses {pulses}"]) + "\n")
+                                f"{duty:.4f}", "", "", str(test_enabled), str(pulses)]) + "\n")
 say(f"wrote {out_path}")
 
 for text in failures:
