@@ -55,13 +55,14 @@ final:
 	$(MAKE) -f flow/Makefile -f flow/backend.mk final THREADS=$(JOBS)
 
 # whole sign-off, then the own checks on the final layout
+# A closing build renews runs/signoff.csv with SIGNOFF_ARGS=--record.
 # Every check runs even when an earlier one fails, and the target fails at the end if any did.
 OWN_MISSES := $(BUILD)/signoff/own_misses
 FINAL      := $(BUILD)/flow
 signoff: final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(OWN_MISSES)
-	signoff run $(CONFIG) -j $(JOBS) || echo "signoff run $(CONFIG)" >> $(OWN_MISSES)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || echo "signoff run $(CONFIG)" >> $(OWN_MISSES)
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL)/final.v --chains $(FINAL)/scan_chains.txt \
 	  --work $(BUILD)/scan_shift || echo "scan_shift" >> $(OWN_MISSES)
 	$(PYTHON) scripts/reset_xsim.py || echo "reset_xsim" >> $(OWN_MISSES)

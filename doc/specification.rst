@@ -440,6 +440,292 @@ The scan leg follows the pins, so it relies on the tester holding ``scan_clk`` l
 every ``scan_en`` and ``scan_mode`` change. The two capture pulses end within six fast periods of the ``scan_en``
 fall, so ``scan_en`` must stay low for at least six fast periods (14.9 ns on ``rx_clk``) for both pulses.
 
+Clock gating
+============
+
+Since release 2.0, a register group that holds its value on most edges is clocked through a clock gate instead of
+keeping its value through an enable multiplexer, because no ASAP7 flip-flop has an enable. Every gate is an instance
+of ``gvrx_clock_gate`` (an ``ICGx1_ASAP7_75t_SL`` cell in the RTL, sized to its load in the flow). The function at
+every port is exactly that of release 1.2, so the interface (*GVRX interface*) does not change.
+
+A group is gated when it has at least 8 registers of one clock domain that load under one enable, and when its idle
+fraction in the workload times its width exceeds the clock load of its gates. A gate loads the clock about as much as
+three registers, and a gate drives at most one leaf of the clock tree (about 40 registers), so a group of W registers
+with load rate R is gated only where
+
+    (1 - R) x W > 3 x ceil(W / 40)
+
+Smaller or busier groups keep their multiplexers. The load rates are measured on the sustained workload run by
+``scripts/load_rates.py``, which counts the edges on which each group's enable is high, and the group tables that it
+reads (``scripts/load_groups/``) list every candidate with its decision.
+
+Each gate is built the same way:
+
+* The gate's enable is the group's load enable or the unit's synchronous reset. Every register except the reset
+  synchronizers resets synchronously, so a gate that ignored reset would leave its registers at their power-up value.
+* The gate's test enable is ``scan_en``, so every gate is open in ``shift``. In ``capture`` the functional enables act,
+  and the two at-speed pulses test the enable logic.
+* The enable must settle at the gate's latch before the clock edge reaches the gate, which is one leaf stage (about
+  50 ps at SS) earlier than at its registers. An enable that is a deep logic cone is therefore left ungated (the five
+  ``dma_out`` groups behind ``issue`` and ``read_grant``), and the flow times every gate's clock pin one leaf stage
+  early at placement (see Clock insertion).
+
+The following registers are never gated:
+
+* the reset synchronizers and the clock-domain synchronizers, whose every edge is their function,
+* the payload FIFO's Gray pointers, which are also the macros' addresses,
+* the controllers' own registers, which run on the free-running fast clocks,
+* the macros' clock pins, and the registers that drive macro inputs (``rx_align``'s FIFO write entry, the context
+  write buffer and every wrapper's address, data and enable registers). These share a leaf with their macro's clock
+  pin, and a macro must see the edge after its inputs load even when no new word follows.
+
+The gates by unit, with each group's enable (without the reset term) and its load rate in the workload of the
+release 1.2 RTL, are listed below. A group marked (xN) is N groups of that width, one per entry or place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 7 9 38 12
+
+   * - Unit
+     - Group
+     - Bits
+     - Clock
+     - Enable
+     - Load rate
+   * - ``rx_parse``
+     - ``frame_header``
+     - 115
+     - ``rx_clk``
+     - ``in_valid && first``
+     - 0.028
+   * - ``rx_parse``
+     - ``frame_word`` (x5)
+     - 32
+     - ``rx_clk``
+     - ``in_valid && !first`` and the word's beat index
+     - 0.025 to 0.028
+   * - ``rx_stream_map``
+     - ``port`` (x32)
+     - 16
+     - ``rx_clk``
+     - ``write && write_stream == index``
+     - 0.000
+   * - ``rx_config``
+     - ``entry`` (x4)
+     - 39
+     - ``rx_clk``
+     - ``push && tail == index``
+     - 0.001
+   * - ``unpack``
+     - ``residue``
+     - 11
+     - ``core_clk``
+     - ``command.valid && command.beat``
+     - 0.599
+   * - ``compact``
+     - ``port_address_0``
+     - 9
+     - ``core_clk``
+     - ``bank_write[0]``
+     - 0.250
+   * - ``compact``
+     - ``port_data_0``
+     - 257
+     - ``core_clk``
+     - ``bank_write[0] || (port_merge[0] && restore_valid)``
+     - 0.250
+   * - ``compact``
+     - ``port_address_1``
+     - 9
+     - ``core_clk``
+     - ``bank_write[1]``
+     - 0.251
+   * - ``compact``
+     - ``port_data_1``
+     - 257
+     - ``core_clk``
+     - ``bank_write[1] || (port_merge[1] && restore_valid)``
+     - 0.251
+   * - ``gvrx_line_ram``
+     - ``read_data`` (x4)
+     - 128
+     - ``core_clk``
+     - ``reading``
+     - 0.251
+   * - ``dma_out``
+     - ``record`` (x16)
+     - 66
+     - ``core_clk``
+     - ``record_push && record_write == index``
+     - 0.000
+   * - ``dma_out``
+     - ``queue`` (x5)
+     - 250
+     - ``core_clk``
+     - ``stage_valid[2] && queue_tail == index``
+     - 0.068 to 0.138
+   * - ``core_fetch``
+     - ``capture``
+     - 67
+     - ``core_clk``
+     - ``hold``
+     - 0.009
+   * - ``core_fetch``
+     - ``placed``
+     - 37
+     - ``core_clk``
+     - ``place_done``
+     - 0.000
+   * - ``core_fetch``
+     - ``captured_head``
+     - 8
+     - ``core_clk``
+     - ``plan_run & pkt_first``
+     - 0.006
+   * - ``core_fetch``
+     - ``first_beat``
+     - 10
+     - ``core_clk``
+     - ``fast | do_setup``
+     - 0.006
+   * - ``core_fetch``
+     - ``position``
+     - 37
+     - ``core_clk``
+     - ``plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER``
+     - 0.606
+   * - ``core_fetch``
+     - ``remaining``
+     - 16
+     - ``core_clk``
+     - ``plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER``
+     - 0.606
+   * - ``core_fetch``
+     - ``packet_left``
+     - 14
+     - ``core_clk``
+     - ``entry_start | plan_run``
+     - 0.609
+   * - ``core_fetch``
+     - ``rebuild_source``
+     - 31
+     - ``core_clk``
+     - ``loading``
+     - 0.009
+   * - ``core_fetch``
+     - ``rebuild_product``
+     - 12
+     - ``core_clk``
+     - ``rebuild == 2'd1``
+     - 0.009
+   * - ``core_fetch``
+     - ``group_start``
+     - 32
+     - ``core_clk``
+     - ``f3_valid & f3_w0_start & f3_slot[2:0] == 3'd0 | f3_valid & f3_w1_start & f3_slot1[2:0] == 3'd0 | f3_valid & f3_w2_start & f3_slot2 == 3'd0 | rebuild == 2'd2``
+     - 0.071
+   * - ``core_fetch``
+     - ``image_settings``
+     - 41
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_LEADER & cap_class != ENTRY_TRAILER``
+     - 0.010
+   * - ``core_fetch``
+     - ``image_block``
+     - 16
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_TRAILER``
+     - 0.011
+   * - ``core_fetch``
+     - ``image_expected``
+     - 24
+     - ``core_clk``
+     - ``loading | do_apply | good_end``
+     - 0.018
+   * - ``core_fetch``
+     - ``image_position``
+     - 32
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_TRAILER | !do_apply & end_apply``
+     - 0.017
+   * - ``core_fetch``
+     - ``image_residue``
+     - 9
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_TRAILER | !do_apply & tail_merge & tail_dest == TAIL_RESIDUE``
+     - 0.017
+   * - ``core_fetch``
+     - ``image_hole_first``
+     - 24
+     - ``core_clk``
+     - ``loading | do_apply & (cap_class != ENTRY_TRAILER | verdict_open) | !do_apply & good_end & !pkt_fast``
+     - 0.017
+   * - ``core_fetch``
+     - ``image_hole_last``
+     - 24
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_LEADER & (cap_class != ENTRY_TRAILER | verdict_open) | !do_apply & good_end & !pkt_fast``
+     - 0.016
+   * - ``core_fetch``
+     - ``image_hole_tail``
+     - 8
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_LEADER & (cap_class != ENTRY_TRAILER | verdict_open) | !do_apply & (good_end & !pkt_fast & verdict_open | tail_merge & tail_dest == TAIL_HOLE)``
+     - 0.010
+   * - ``core_fetch``
+     - ``image_hole_head``
+     - 8
+     - ``core_clk``
+     - ``loading | do_apply & cap_class != ENTRY_LEADER & cap_class != ENTRY_TRAILER | !do_apply & good_end & !pkt_fast & verdict_open``
+     - 0.010
+   * - ``packet_tracker``
+     - ``verdict``
+     - 81
+     - ``core_clk``
+     - ``check``
+     - 0.009
+   * - ``packet_tracker``
+     - ``held_request``
+     - 69
+     - ``core_clk``
+     - ``hold_request``
+     - 0.000
+   * - ``packet_tracker``
+     - ``queue_head``
+     - 69
+     - ``core_clk``
+     - ``push & count_after_pop == 2'd0 | pop``
+     - 0.000
+   * - ``packet_tracker``
+     - ``queue_second``
+     - 69
+     - ``core_clk``
+     - ``push & count_after_pop == 2'd1``
+     - 0.000
+   * - ``place_divider``
+     - ``triple``
+     - 26
+     - ``core_clk``
+     - ``phase == TRIPLE``
+     - 0.000
+   * - ``place_divider``
+     - ``pixel_quotient``
+     - 43
+     - ``core_clk``
+     - ``phase == SCALE | phase == DIVIDE_PIXEL``
+     - 0.000
+   * - ``place_divider``
+     - ``line_quotient``
+     - 33
+     - ``core_clk``
+     - ``phase == SCALE & pixel_size == 2'd0 | phase == DIVIDE_PIXEL & count == 5'd0 | phase == DIVIDE_LINE``
+     - 0.000
+
+Together these are 98 gates over about 5,150 registers: 943 on ``rx_clk`` and about 4,200 on ``core_clk``, of the
+11,020 in the design. The groups left free by the rule are listed in the group tables with their rates. The rx data
+path (``rx_align``'s previous beat, the frame checksum) loads on 0.90 of ``rx_clk`` edges in the workload and stays
+free, and so do the divider's operands, which reload in every idle cycle.
+
 Constraints
 ===========
 

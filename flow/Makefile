@@ -24,7 +24,8 @@ INPUTS_pdn          = $(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl $(SESSION)
 INPUTS_scan_swap    = $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl $(wildcard flow/scripts/scan_swap.tcl) $(SESSION)
 INPUTS_global_place = $(FLOW_DIR)/scan_swap.odb flow/scripts/global_place.tcl $(SESSION)
 INPUTS_scan_stitch  = $(FLOW_DIR)/global_place.odb flow/scripts/scan.tcl $(wildcard flow/scripts/scan_stitch.tcl) $(SESSION)
-INPUTS_repair       = $(FLOW_DIR)/scan_stitch.odb flow/scripts/repair.tcl flow/scripts/scan_enable_tree.tcl $(SESSION)
+INPUTS_repair       = $(FLOW_DIR)/scan_stitch.odb flow/scripts/repair.tcl flow/scripts/clock_gates.tcl \
+  flow/scripts/scan_enable_tree.tcl $(SESSION)
 INPUTS_placed       = $(FLOW_DIR)/repair.odb flow/scripts/detail_place.tcl $(SESSION)
 
 STAGES = synth floorplan pdn scan_swap global_place scan_stitch repair placed

@@ -12,11 +12,19 @@ SLVT_LIMIT = 0.35
 UTILIZATION_LIMIT = 0.54
 CHAINS = 32
 CHAIN_SPREAD = 0.10
-SECTIONS = ("slvt", "utilization", "chains")
+SECTIONS = ("slvt", "utilization", "chains", "gating")
 CONTROLLERS = {"u_core_occ.u_merge": "core_clk", "u_rx_occ.u_merge": "rx_clk"}
 CONTROLLER_PREFIXES = ("u_core_occ.", "u_rx_occ.")
 TIE_TYPES = {"CORE_TIEHIGH", "CORE_TIELOW"}
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
+
+# Registers that no clock gate may drive, by name
+UNGATED = [
+    (re.compile(r"^u_\w+_reset\."), "reset synchronizer"),
+    (re.compile(r"\.u_\w*sync\."), "synchronizer"),
+    (re.compile(r"^u_payload_fifo\..*gray"), "FIFO Gray pointer"),
+    (re.compile(r"^u_(core|rx)_occ\."), "controller register"),
+]
 
 # Clock pin behind each pin of a macro with more than one clock
 MACRO_CLOCK_PINS = {"fakeregfile_32x46": lambda pin: "rclk" if pin.startswith("r") else "wclk"}
@@ -110,27 +118,31 @@ if "utilization" in arguments.only:
           f"cells {cell_area:.1f}, taps {tap_area:.1f}, macros {macro_area:.1f} um2")
     check(utilization <= UTILIZATION_LIMIT, f"utilization {100 * utilization:.1f}% (cells, taps and macros over the "
           f"core), limit {100 * UTILIZATION_LIMIT:.0f}%")
-if "chains" not in arguments.only:
+if "chains" not in arguments.only and "gating" not in arguments.only:
     finish()
 
 
 # Read the chain file
-print(f"Checking the scan chains in {arguments.chains}")
 chains = []
-with open(arguments.chains) as handle:
-    for number, line in enumerate(handle, 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        header = re.match(r"chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$", line)
-        if header:
-            chains.append({"index": int(header.group(1)), "scan_in": header.group(2), "scan_out": header.group(3),
-                           "clock": header.group(4), "length": int(header.group(5)), "flops": []})
-        elif line[0].isspace() and chains:
-            chains[-1]["flops"].append(line.strip())
-        else:
-            check(False, f"line {number} of the chain file is neither a header nor a flip-flop")
+lines = []
+if "chains" in arguments.only:
+    print(f"Checking the scan chains in {arguments.chains}")
+    with open(arguments.chains) as handle:
+        lines = handle.readlines()
+for number, line in enumerate(lines, 1):
+    if not line.strip() or line.startswith("#"):
+        continue
+    header = re.match(r"chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)\s*$", line)
+    if header:
+        chains.append({"index": int(header.group(1)), "scan_in": header.group(2), "scan_out": header.group(3),
+                       "clock": header.group(4), "length": int(header.group(5)), "flops": []})
+    elif line[0].isspace() and chains:
+        chains[-1]["flops"].append(line.strip())
+    else:
+        check(False, f"line {number} of the chain file is neither a header nor a flip-flop")
 
-check(len(chains) == CHAINS, f"{len(chains)} chains, planned {CHAINS}")
+if "chains" in arguments.only:
+    check(len(chains) == CHAINS, f"{len(chains)} chains, planned {CHAINS}")
 if chains:
     lengths = [len(chain["flops"]) for chain in chains]
     shortest, longest = min(lengths), max(lengths)
@@ -231,6 +243,94 @@ print(f"      {len(outside)} clocked cells outside both trees belong to the cont
       if not strays else f"      {len(outside)} clocked cells outside both trees")
 check(not strays, f"{len(strays)} clocked cells outside the controllers are reached by neither controller output"
       + (f", e.g. {strays[0]}" if strays else ""))
+
+
+
+# Hold every clock gate outside the controllers to the gating rules
+def gate_sinks(gate):
+    found = []
+    pending = output_nets(gate)
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net.getId() in visited:
+            continue
+        visited.add(net.getId())
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            sink = term.getInst()
+            if stage_of(sink.getMaster()) in ("buffer", "inverter"):
+                pending.extend(output_nets(sink))
+            else:
+                found.append(term)
+    return found
+
+
+if "gating" in arguments.only:
+    print("Checking the clock gates")
+    gates = [inst for inst in standard
+             if inst.getMaster().getName().startswith("ICG") and not inst.getName().startswith(CONTROLLER_PREFIXES)]
+
+    # Find the registers that drive macro inputs through buffers and inverters alone
+    ungated = {}
+    for macro in macros:
+        for term in input_terms(macro):
+            if term.getMTerm().getSigType() in ("CLOCK", "POWER", "GROUND"):
+                continue
+            kind, driver, _ = trace_back(term.getNet())
+            inst = block.findInst(driver) if kind == "cell" else None
+            if inst is not None and not inst.getMaster().isBlock() and stage_of(inst.getMaster()) == "sequential":
+                ungated[driver] = f"drives {macro.getName()}/{term.getMTerm().getName()}"
+    print(f"      {len(ungated)} registers drive macro inputs through buffers and inverters alone")
+
+    unreached = []
+    enables = []
+    foreign = []
+    macro_pins = []
+    data_pins = []
+    excluded = []
+    counts = {}
+    for gate in gates:
+        name = gate.getName()
+        domains = sink_domains.get((name, "CLK"), set())
+        if len(domains) != 1:
+            unreached.append(f"{name} ({', '.join(sorted(domains)) or 'no controller'})")
+            continue
+        domain = next(iter(domains))
+        kind, driver, inversions = trace_back(gate.findITerm("SE").getNet())
+        if (kind, driver) != ("port", "scan_en") or inversions % 2:
+            enables.append(f"{name} takes SE from {kind} {driver} through {inversions} inverters")
+        sinks = gate_sinks(gate)
+        counts.setdefault(domain, []).append(len(sinks))
+        for term in sinks:
+            sink = term.getInst()
+            pin = f"{sink.getName()}/{term.getMTerm().getName()}"
+            if sink.getMaster().isBlock():
+                macro_pins.append(f"{name} drives {pin}")
+            elif term.getMTerm().getSigType() != "CLOCK" or stage_of(sink.getMaster()) != "sequential":
+                data_pins.append(f"{name} drives {pin}")
+            elif domain_of.get(sink.getName(), {}).get(term.getMTerm().getName()) != domain:
+                foreign.append(f"{name} ({domain}) drives {pin}")
+            if sink.getName() in ungated:
+                excluded.append(f"{name} drives {pin}, which {ungated[sink.getName()]}")
+            for pattern, label in UNGATED:
+                if pattern.search(sink.getName()):
+                    excluded.append(f"{name} drives {pin}, a {label}")
+    for domain, sizes in sorted(counts.items()):
+        print(f"      {domain}: {len(sizes)} gates driving {sum(sizes)} clock pins, {min(sizes)} to {max(sizes)} each")
+    print(f"      {len(gates)} clock gates outside the controllers")
+    check(not unreached, f"{len(unreached)} gates not reached from exactly one controller output"
+          + (f", e.g. {unreached[0]}" if unreached else ""))
+    check(not enables, f"{len(enables)} gates whose SE does not follow scan_en" + (f": {enables[0]}" if enables else ""))
+    check(not foreign, f"{len(foreign)} gated clock pins outside the gate's own domain"
+          + (f": {foreign[0]}" if foreign else ""))
+    check(not macro_pins, f"{len(macro_pins)} macro clock pins behind a gate" + (f": {macro_pins[0]}" if macro_pins else ""))
+    check(not data_pins, f"{len(data_pins)} pins behind a gate that are not register clock pins"
+          + (f": {data_pins[0]}" if data_pins else ""))
+    check(not excluded, f"{len(excluded)} gated registers that must stay free" + (f": {excluded[0]}" if excluded else ""))
+    if "chains" not in arguments.only:
+        finish()
 
 
 # Give the domain that launches a cell's output, by the clock pin behind it

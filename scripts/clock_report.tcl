@@ -166,8 +166,14 @@ if {![info exists ::env(CLOCK_WORKER_MODE)]} {
           }
         }
         latest {
-          lassign $fields - clock kind time
+          set clock [lindex $fields 1]
+          set kind [lrange $fields 2 end-1]
+          set time [lindex $fields end]
           lappend notes "$mode $corner: $clock reaches its last $kind clock pin at $time ps"
+        }
+        gates {
+          lassign $fields - count pins
+          lappend notes "$mode $corner: $count clock gates drive $pins of the clock pins"
         }
         stage {
           lassign $fields - clock which pin time length
@@ -285,6 +291,42 @@ proc set_max_transition {args} {
 }
 
 read_sdc $sdc_dir/gvrx_$mode.sdc
+
+# Free the clock gates' SE pins from the shift mode's scan_en of 1
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every gated register without
+# a clock in shift. The case analysis is moved from the port to every other pin that scan_en reaches through
+# buffers, so the gates stay open in fact and are timed as clock cells.
+set block [ord::get_db_block]
+proc is_clock_gate {inst} {
+  set name [$inst getName]
+  return [expr {[string match ICG* [[$inst getMaster] getName]] && ![string match u_core_occ.* $name] \
+    && ![string match u_rx_occ.* $name]}]
+}
+if {$mode eq "shift"} {
+  set held {}
+  set freed 0
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr freed
+      } else {
+        lappend held [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $held
+  puts "clock_report: $mode at $corner: scan_en held at 1 on [llength $held] pins, $freed clock gate SE pins left free"
+}
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
@@ -386,10 +428,28 @@ dict for {clock value} $table {
 }
 puts $result "unclocked $unclocked $unclocked_example"
 
-# Split the latest arrival of each clock between registers and macros
+# Find the sinks behind clock gates
+set gated_sinks {}
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {[is_clock_gate $gate]} {
+    incr gate_count
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set gated_sinks [get_full_name [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] 1
+      }
+    }
+  }
+}
+puts $result "gates $gate_count [dict size $gated_sinks]"
+
+# Split the latest arrival of each clock between registers, gated registers and macros
 set split {}
 foreach pin $sinks {
   set kind [expr {[[[$pin instance] cell] name] in $macro_masters ? "macro" : "register"}]
+  if {[dict exists $gated_sinks [get_full_name $pin]]} {
+    set kind "gated register"
+  }
   dict for {clock value} [arrivals $pin [active_edge $pin]] {
     set time [lindex $value 0]
     if {![dict exists $split $clock $kind] || $time > [dict get $split $clock $kind]} {

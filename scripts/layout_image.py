@@ -1,4 +1,4 @@
-# Layout picture: cells coloured by unit, macros grey
+# Layout picture: cells coloured by unit, macros grey, clock gates marked
 
 import os
 import struct
@@ -68,6 +68,22 @@ for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), macro_colour)
 print(f"layout_image: {sum(counts.values())} cells drawn, {width} x {height} pixels")
+
+# Mark the clock gates in front of register groups as yellow squares of 5 pixels with a black edge
+gates = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("ICG") or inst.getName().startswith(("u_core_occ.", "u_rx_occ.")):
+        continue
+    box = inst.getBBox()
+    x = (box.xMin() + box.xMax()) // 2
+    y = (box.yMin() + box.yMax()) // 2
+    half = int(2.5 / scale)
+    inner = int(1.5 / scale)
+    fill(odb.Rect(x - half, y - half, x + half, y + half), (0, 0, 0))
+    fill(odb.Rect(x - inner, y - inner, x + inner, y + inner), clock_colour)
+    gates += 1
+if gates:
+    print(f"layout_image: {gates} clock gates marked")
 
 # Mark the cells that MARK_FILES lists (first word of each line), hold buffers apart from the rest
 # Each mark is a square of 5 pixels, because a cell is about two pixels wide in the picture.

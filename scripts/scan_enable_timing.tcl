@@ -43,14 +43,20 @@ read_spef $spef_path
 set clock_tree_built 1
 read_sdc $sdc_path
 
-# Collect the scan enable pins
+# Collect the scan enable pins of the scan flops and of the clock gates outside the controllers
 set enable_pins {}
+set gate_pins 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend enable_pins [get_pins [$inst getName]/SE]
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match SDF* $master]} {
+    lappend enable_pins [sta::find_pin $name/SE]
+  } elseif {[string match ICG* $master] && ![string match u_core_occ.* $name] && ![string match u_rx_occ.* $name]} {
+    lappend enable_pins [sta::find_pin $name/SE]
+    incr gate_pins
   }
 }
-puts "scan_enable_timing: [llength $enable_pins] scan enable pins"
+puts "scan_enable_timing: [llength $enable_pins] scan enable pins, $gate_pins of them on clock gates"
 if {![llength $enable_pins]} {
   puts "FAIL: scan_enable_timing found no scan flop"
   exit 1

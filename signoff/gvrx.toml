@@ -44,6 +44,11 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 [power]
 workload = "test=workload"
 
+# Release 2.0: 15% below release 1.2's 112.0 mW on the workload at TT
+[[goal]]
+figure = "power_mw"
+max = 95.2
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
@@ -152,3 +157,10 @@ build = "openroad -python -no_init -exit tests/faults/scan_enable_tied.py build/
 command = "openroad -no_init -exit -threads 1 scripts/scan_enable_timing.tcl"
 says = "scan enable pins have no timed path from scan_en"
 needs = ["build/flow/final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "gated_macro_input"
+build = "openroad -python -no_init -exit tests/faults/gated_macro_input.py build/flow/final.odb"
+command = "openroad -python -no_init -exit scripts/check_design.py build/flow/final.odb --only gating"
+says = "gated registers that must stay free"
+needs = ["build/flow/final.odb"]

@@ -42,12 +42,35 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [llength $memory_pins] memory clock pins"
 
+# Hand the gated registers to the tree builder as ordinary sinks
+# The builder takes a gate's clock pin for a macro pin and gives the gates a tree of their own, which put every
+# register behind one more buffer and a 150 um wire. Hung on the nearest leaf's branch after a tree of the free
+# registers alone, 204 gates left the core tree with 132 ps of skew. So the tree is built over every register, gated
+# or not, and each gate then takes the place of the leaf buffer that holds most of its registers.
+set gate_pins {}
+set gated_pins 0
+foreach gate [clock_gates] {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  if {[lsearch -exact $domain_nets $net] < 0} {
+    error "clock gate [$gate getName] is not on a domain net"
+  }
+  set loads [gate_loads $gate]
+  lappend gate_pins [list $gate $net $loads]
+  $iterm disconnect
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+    incr gated_pins
+  }
+}
+puts "Disconnected [llength $gate_pins] clock gate pins and moved $gated_pins gated clock pins onto the domain nets"
+
 # Build both trees from SLVT buffers
 # Leaf clusters of up to 40 sinks, with no diameter bound, leave one tree level fewer than the builder's default of
 # 20. r10's leaves of 60 put 196 clock pins over sign-off's 60 ps slew at TT, and leaves of 30 added a level. A
 # diameter bound of 60 um had put a branch buffer in one line-buffer channel driving nine leaves in the next (326 ps
 # of slew), so long nets are split after the tree instead (below).
-set leaf_cluster_size 40
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set domain_names {}
 foreach net $domain_nets {
@@ -139,12 +162,70 @@ proc root_of {net} {
   return $net
 }
 
+# Put each gate in place of the leaf buffer that holds most of its registers
+# The gate goes on that buffer's input net and takes its registers back, so it stands one leaf stage below the
+# branch like the buffer. A leaf buffer left with no load is removed.
+set leaf_drivers {}
+foreach entry $gate_pins {
+  lassign $entry gate domain_net loads
+  set counts [dict create]
+  foreach load $loads {
+    set driver [driver_of [$load getNet]]
+    if {$driver ne "NULL"} {
+      dict incr counts [$driver getName]
+    }
+  }
+  set leaf ""
+  set most 0
+  dict for {name count} $counts {
+    if {$count > $most} {
+      set leaf $name
+      set most $count
+    }
+  }
+  if {$leaf eq ""} {
+    error "no tree buffer drives the registers of [$gate getName]"
+  }
+  set buffer [$block findInst $leaf]
+  set branch_net [[$buffer findITerm A] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach load $loads {
+    set driver [driver_of [$load getNet]]
+    if {$driver ne "NULL"} {
+      dict set leaf_drivers [$driver getName] 1
+    }
+    $load disconnect
+    $load connect $gated_net
+  }
+  [$gate findITerm CLK] connect $branch_net
+  puts [format "%s with %d clock pins on %s in place of %s (%d of them)" [$gate getName] [llength $loads] \
+    [$branch_net getName] $leaf $most]
+}
+set removed 0
+foreach name [dict keys $leaf_drivers] {
+  set buffer [$block findInst $name]
+  set net [[$buffer findITerm Y] getNet]
+  set loaded 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set loaded 1
+    }
+  }
+  if {!$loaded} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Leaf buffers left empty and removed: $removed"
+
 # Split each long branch and leaf of the tree in two
 # The builder groups sinks by count, and along the line buffers one branch buffer drove nine leaves over 135 um
 # (105 ps of slew at TT in r10, and 33.8 ps of wire on the latest core path). The far half of such a net's loads
 # gets a buffer of its own on the same input net, and each buffer stands at the middle of its half. A branch with
 # too many loads is split the same way, and so is a leaf spread over a long span, whose far sinks would see its
-# slew. The root, whose loads span the core by design, is left alone.
+# slew. The root, whose loads span the core by design, is left alone. Gates count as leaf buffers, and a branch is
+# split again in each pass, because the gates put up to 33 loads on one branch net.
 set branch_span [ord::microns_to_dbu 60.0]
 set branch_max_loads 12
 set leaf_span [ord::microns_to_dbu 35.0]
@@ -167,12 +248,13 @@ proc middle {iterms} {
   }
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
+set gates [clock_gates]
 set splits 0
 set passes 3
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set splits_before $splits
   foreach net [$block getNets] {
-    if {![regexp {^clknet_(leaf_)?\d+_} [$net getName] -> leaf] || ($pass > 1 && $leaf eq "")} {
+    if {![regexp {^clknet_(leaf_)?\d+_} [$net getName] -> leaf]} {
       continue
     }
     set loads [load_iterms $net]
@@ -193,7 +275,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     } else {
       set branch 1
       foreach iterm $loads {
-        if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+        set inst [$iterm getInst]
+        if {![string match clkbuf_* [$inst getName]] && [lsearch -exact $gates $inst] < 0} {
           set branch 0
         }
       }

@@ -56,8 +56,9 @@ close $report
 puts "Nets with routing violations: [dict size $violating_nets]"
 
 # Leave a clean routed design as it is
-# Setup is repaired to a margin, because the ECO's own rerouting moved the worst slack by 10 ps in r10.
-set hold_margin 5
+# Setup is repaired to a margin, because the ECO's own rerouting moved the worst slack by 10 ps in r10. Hold is
+# repaired to 9 ps, so that at least 6 ps stay at FF in every mode for the flat timing of the NIC.
+set hold_margin 9
 set eco_setup_margin 5
 set setup_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 set hold_slack [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]

@@ -38,6 +38,43 @@ proc setup_design {} {
   }
 }
 
+# Find the clock gates in front of register groups, leaving out the controllers' own gates
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_core_occ.* $name] \
+      && ![string match u_rx_occ.* $name]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# List the clock pins that a gate drives
+proc gate_loads {gate} {
+  set loads {}
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Time each gate's clock pin early against its registers, whose own latency is held at zero
+proc set_gate_latency {latency} {
+  foreach gate [clock_gates] {
+    set_clock_latency $latency [sta::find_pin [$gate getName]/CLK]
+    foreach iterm [gate_loads $gate] {
+      set_clock_latency 0 [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+
 # Open the previous stage's database
 if {[info exists stage_input]} {
   puts "Reading $stage_input"

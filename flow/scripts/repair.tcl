@@ -29,6 +29,9 @@ foreach port [get_ports {core_clk rx_clk scan_clk scan_in*}] {
 }
 puts "Buffered [llength [get_ports {core_clk rx_clk scan_clk scan_in*}]] clock and scan input ports"
 
+# Clone the gates of large groups and size every gate, ahead of the scan enable tree that takes their SE pins
+source flow/scripts/clock_gates.tcl
+
 # Build the scan enable's fanout tree
 source flow/scripts/scan_enable_tree.tcl
 
@@ -37,8 +40,15 @@ source flow/scripts/scan_enable_tree.tcl
 set_max_fanout $max_fanout [current_design]
 repair_design
 
+# Time the gate clock pins early during setup repair
+# Each gate's clock pin is moved a leaf stage early, plus the gate's enable margin less the setup margin, so that
+# repair leaves every enable its margin on the leaf-stage basis that detailed placement reports.
+set_gate_latency [expr {-($gate_leaf_stage + $gate_enable_margin - $setup_margin)}]
+
 # Repair setup at the slow corner, then again with a margin that legalization can spend
 repair_timing -setup -repair_tns 100
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
+# Report the stage on the leaf-stage basis
+set_gate_latency -$gate_leaf_stage
 finish_stage repair

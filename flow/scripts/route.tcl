@@ -39,7 +39,7 @@ report_slack global_route
 # Repair slew, setup and hold on global-route parasitics
 # The slew margin covers the rise from global-route to extracted parasitics, which left 18 pins up to 13 ps over.
 # Setup is repaired to the placement's margin, because r10 came out of detailed routing with only 1.3 ps and the ECO
-# then had nothing to spend. Hold is repaired to the ECO's 5 ps margin. A larger one here undoes the tree stage's smaller margin, and the ECO
+# then had nothing to spend. Hold is repaired to 5 ps here. A larger one here undoes the tree stage's smaller margin, and the ECO
 # repairs hold again on extracted parasitics.
 set hold_margin 5
 set cells_before [llength [$block getInsts]]

@@ -45,6 +45,22 @@ set tap_distance 25
 
 # Clock tree
 set trunk_repeat_distance 160.0
+set leaf_cluster_size 40
+
+# Clock gates
+# A gate stands in place of a leaf buffer, so its clock edge comes one leaf stage before its registers' edge.
+# Before the tree is built, the enable is timed with the gate's clock pin that much early, and must keep
+# gate_enable_margin of slack on that basis. A gate drives fewer registers than a leaf buffer, because it is the
+# weaker driver: with 38 registers an ICGx5 took 51 ps at SS against 29 ps for a leaf buffer. The DC gates, which
+# drive harder for a larger clock pin, are sized by the number of registers that they drive.
+set gate_leaf_stage 50
+set gate_enable_margin 30
+set gate_cluster_size 32
+set gate_sizes {
+  12 ICGx5p33DC_ASAP7_75t_SL
+  20 ICGx6p67DC_ASAP7_75t_SL
+  32 ICGx8DC_ASAP7_75t_SL
+}
 
 # Routing layers
 set signal_layers M2-M7
