@@ -162,5 +162,5 @@ needs = ["build/flow/final.odb", "build/flow/final.spef"]
 name = "gated_macro_input"
 build = "openroad -python -no_init -exit tests/faults/gated_macro_input.py build/flow/final.odb"
 command = "openroad -python -no_init -exit scripts/check_design.py build/flow/final.odb --only gating"
-says = "gated registers that must stay free"
+says = "MISS  1 gated registers that must stay free"
 needs = ["build/flow/final.odb"]

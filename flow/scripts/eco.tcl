@@ -80,12 +80,60 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, capacitance, setup and hold on the extracted parasitics
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# The hold cells are freed only after the slew repair. Freed before it in r15, they served as its wire repeaters,
+# and HB1xp67 cells driving 80 to 120 um scan links left ten pins up to 121 ps over the 320 ps limit at sign-off.
+# The slew margin covers sign-off's 5% derates.
 remove_fillers
 global_route -start_incremental
 if {$slew_violations > 0 || $capacitance_violations > 0} {
-  repair_design
+  repair_design -slew_margin 10
 }
+
+# Split each gated clock net that spans more than gate_span_limit
+# In r15 a gate drove 31 registers over 52 um, and seven of them saw 62 ps of clock slew at TT against sign-off's
+# 60 ps. The far half of such a net gets a copy of its gate, on the same clock, enable and test enable, at the middle
+# of that half.
+set gate_span_limit [ord::microns_to_dbu 50.0]
+set gate_splits 0
+set split_nets {}
+foreach gate [clock_gates] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads [gate_loads $gate]
+  set box [$gated_net getTermBBox]
+  if {[llength $loads] < 8 || [$box dx] + [$box dy] <= $gate_span_limit} {
+    continue
+  }
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set far [lrange $loads $half end]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
+  set copy_net [odb::dbNet_create $block [$gated_net getName]_split]
+  $copy_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  set x 0.0
+  set y 0.0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($x / [llength $far])}] [expr {round($y / [llength $far])}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets $gated_net
+  puts [format "Split %s: %.1f um, %d and %d registers" [$gated_net getName] [expr {([$box dx] + [$box dy]) / 1e3}] \
+    $half [llength $far]]
+  incr gate_splits
+}
+puts "Gated nets split: $gate_splits"
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {$setup_slack < $eco_setup_margin} {
   repair_timing -setup -repair_tns 100 -skip_gate_cloning -setup_margin $eco_setup_margin
 }
@@ -123,6 +171,11 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+
+# Reroute the gated nets that lost half their registers to a copy of their gate
+foreach net $split_nets {
+  dict set nets [$net getName] $net
 }
 
 # Reroute each net that the router left with violations
