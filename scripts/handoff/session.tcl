@@ -30,9 +30,46 @@ proc read_kit_lefs {} {
   }
 }
 
+# Hold scan_en at 1 on every pin it reaches but the clock gates' SE pins
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift the gated registers would go
+# untimed, where sign-off times them. The gates stay open in fact, and are timed as clock cells.
+proc open_clock_gates {} {
+  set block [ord::get_db_block]
+  set port [get_ports -quiet scan_en]
+  if {![llength $port] || [sta::pin_sim_logic_value [sta::get_port_pin $port]] ne "1"} {
+    return
+  }
+  set held {}
+  set freed 0
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"
+        && ![string match u_core_occ.* [$inst getName]] && ![string match u_rx_occ.* [$inst getName]]} {
+        incr freed
+      } else {
+        lappend held [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  unset_case_analysis $port
+  set_case_analysis 1 $held
+  puts "session: scan_en held at 1 on [llength $held] pins, $freed clock gate SE pins left free"
+}
+
 # Worst slack of every path, of the paths from the inputs and to the outputs, and of each port group's paths, in ps
 # Recovery, removal and clock gating checks count, as in sign-off.
 proc worst_slacks {} {
+  open_clock_gates
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
   set members [dict create inputs [all_inputs -no_clocks] outputs [all_outputs]]
