@@ -6,15 +6,17 @@ INPUTS_cts   = $(FLOW_DIR)/placed.odb flow/scripts/cts.tcl flow/scripts/scan_reo
 INPUTS_route = $(FLOW_DIR)/cts.odb flow/scripts/route.tcl $(SESSION)
 INPUTS_eco   = $(FLOW_DIR)/route.odb flow/scripts/eco.tcl $(SESSION)
 INPUTS_eco_route = $(FLOW_DIR)/eco.odb flow/scripts/eco_route.tcl $(SESSION)
-INPUTS_final = $(FLOW_DIR)/eco_route.odb flow/scripts/final.tcl $(SESSION)
+INPUTS_eco2  = $(FLOW_DIR)/eco_route.odb flow/scripts/eco.tcl $(SESSION)
+INPUTS_final = $(FLOW_DIR)/eco2.odb flow/scripts/final.tcl $(SESSION)
 
-BACKEND_STAGES = cts route eco eco_route final
+BACKEND_STAGES = cts route eco eco_route eco2 final
 
 .PHONY: $(BACKEND_STAGES)
 cts:   $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco:   $(FLOW_DIR)/eco.odb
 eco_route: $(FLOW_DIR)/eco_route.odb
+eco2: $(FLOW_DIR)/eco2.odb
 final: $(FLOW_DIR)/final.gds
 
 # Order the hashing after the stage that makes each input
@@ -22,7 +24,8 @@ $(FLOW_DIR)/cts.inputs:   $(FLOW_DIR)/placed.odb
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/eco.inputs:   $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_route.inputs: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco_route.odb
+$(FLOW_DIR)/eco2.inputs: $(FLOW_DIR)/eco_route.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco2.odb
 
 # Run each stage
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
@@ -42,6 +45,14 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_route.inputs
 	@echo "Running routing repair"
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log | grep -A20 "^Signal nets\|^stage "
+
+# Repair again on the parasitics of the repaired layout
+# In r16 the first round split gated nets and rerouted their clocks after its hold repair, which left 14 ps of hold
+# on scan links between the two halves of a split group.
+$(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.inputs
+	@echo "Running second timing ECO"
+	FLOW_DIR=$(FLOW_DIR) ECO_EXTRACT=1 ECO_INPUT=eco_route ECO_STAGE=eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco2_extract.log | grep "^Wrote"
+	FLOW_DIR=$(FLOW_DIR) ECO_INPUT=eco_route ECO_STAGE=eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco2.log | grep -A20 "slack \|^stage "
 
 # Write the final database, GDS, netlist, SPEF and LEF
 # The timing views are written by make handoff, which times the ports against the clock pins.

@@ -2,25 +2,33 @@
 
 source flow/scripts/settings.tcl
 
+# Repair the routed database, or with ECO_INPUT and ECO_STAGE, a later one in a second round
+set eco_input route
+set eco_stage eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input $::env(ECO_INPUT)
+  set eco_stage $::env(ECO_STAGE)
+}
+
 # Extract the routed parasitics in a session of its own
 # Extraction drops the router's patches from the database, so this session writes only the SPEF.
 if {[info exists ::env(ECO_EXTRACT)]} {
   source flow/scripts/open.tcl
-  read_db $flow_dir/route.odb
+  read_db $flow_dir/$eco_input.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-  write_spef $flow_dir/route.spef
-  puts "Wrote $flow_dir/route.spef"
+  write_spef $flow_dir/$eco_input.spef
+  puts "Wrote $flow_dir/$eco_input.spef"
   exit
 }
 
-set stage_input $flow_dir/route.odb
+set stage_input $flow_dir/$eco_input.odb
 source flow/scripts/open.tcl
 set block [ord::get_db_block]
 
 # Read the routed parasitics at both corners
-read_spef -corner slow $flow_dir/route.spef
-read_spef -corner fast $flow_dir/route.spef
+read_spef -corner slow $flow_dir/$eco_input.spef
+read_spef -corner fast $flow_dir/$eco_input.spef
 
 # Read the constraints of the built tree
 set ::clock_tree_built 1
@@ -69,7 +77,7 @@ puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast, %d 
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0 &&
     [dict size $violating_nets] == 0} {
   puts "No repair needed"
-  finish_stage eco 0
+  finish_stage $eco_stage 0
   exit
 }
 
@@ -240,4 +248,4 @@ filler_placement $fill_masters
 check_placement
 global_connect
 
-finish_stage eco 0
+finish_stage $eco_stage 0
