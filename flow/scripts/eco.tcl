@@ -107,8 +107,11 @@ set split_nets {}
 foreach gate [clock_gates] {
   set gated_net [[$gate findITerm GCLK] getNet]
   set loads [gate_loads $gate]
+  if {$gated_net eq "NULL" || [llength $loads] < 8} {
+    continue
+  }
   set box [$gated_net getTermBBox]
-  if {[llength $loads] < 8 || [$box dx] + [$box dy] <= $gate_span_limit} {
+  if {[$box dx] + [$box dy] <= $gate_span_limit} {
     continue
   }
   set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
@@ -117,8 +120,14 @@ foreach gate [clock_gates] {
   }} $axis] $loads]
   set half [expr {[llength $loads] / 2}]
   set far [lrange $loads $half end]
-  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split]
-  set copy_net [odb::dbNet_create $block [$gated_net getName]_split]
+  set suffix _split
+  set round 1
+  while {[$block findInst [$gate getName]$suffix] ne "NULL" || [$block findNet [$gated_net getName]$suffix] ne "NULL"} {
+    incr round
+    set suffix _split$round
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+  set copy_net [odb::dbNet_create $block [$gated_net getName]$suffix]
   $copy_net setSigType CLOCK
   foreach pin {CLK ENA SE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
