@@ -100,8 +100,12 @@ if {$slew_violations > 0 || $capacitance_violations > 0} {
 # Split each gated clock net that spans more than gate_span_limit
 # In r15 a gate drove 31 registers over 52 um, and seven of them saw 62 ps of clock slew at TT against sign-off's
 # 60 ps. The far half of such a net gets a copy of its gate, on the same clock, enable and test enable, at the middle
-# of that half.
+# of that half. Only the first round splits, because its own hold repair comes before the split nets are routed,
+# and the second round must leave the clocks as routed to repair hold on them.
 set gate_span_limit [ord::microns_to_dbu 50.0]
+if {$eco_stage ne "eco"} {
+  set gate_span_limit [ord::microns_to_dbu 1e6]
+}
 set gate_splits 0
 set split_nets {}
 foreach gate [clock_gates] {
