@@ -147,9 +147,40 @@ checks included: setup +5.3 ps at SS in ``func`` and ``capture``, hold +7.2 ps a
 * The fault's expected text was printed by the passing check as well (``ok    0 gated registers that must stay
   free``). It now expects the failing line, ``MISS  1 gated registers that must stay free``.
 
-Every own check passed on r15's database: the shift through all 32 chains (341 to 351 flip-flops), the four-state
-reset simulation, latency (10 cycles, 12 for a hole's head-bit beat), peak rate (15.37), the controller simulation
-on the RTL and on the netlist with SDF at SS and FF, and ``check_design`` with the new gating section.
+The own checks on r15's database passed but one: the shift through all 32 chains (341 to 351 flip-flops), the
+four-state reset simulation, latency (10 cycles, 12 for a hole's head-bit beat), peak rate (15.37), the controller
+simulation on the RTL and on the netlist with SDF at SS and FF, ``check_design`` with the new gating section, and the
+``scan_en`` bound (986.5 ps of slack, worst at a gate's SE pin). ``scripts/clock_report.tcl`` failed on insertion:
+
+.. code-block:: text
+
+   mode     clock                  corner  sinks  insertion      first     skew  verdict
+   func     core_clk               slow    8564      367.8      298.0     69.8  OVER
+   func     rx_clk                 slow    2462      240.7      194.5     46.2  ok
+   func     core_clk               fast    8564      269.8      205.9     63.9  ok
+   shift    scan_clk_core          slow    8564      290.8      220.9     69.9  ok
+
+   func     core_clk_root  latest
+       clkbuf_4_7__f_core_gclk_split1_split2/Y                         298.6    34.0      0.0
+       u_compact.gen_port_hold[0].u_data_gate.u_icg_clone5/CLK         326.0    27.4     52.8
+       u_compact.gen_port_hold[0].u_data_gate.u_icg_clone5/GCLK        357.0    31.0      0.0
+       u_compact.port_data[202]$_DFF_P_/CLK                            367.8    10.8      0.0
+
+Release 1.2 reached its latest register at 327.1 ps. The latest ``core_clk`` register now sits behind a gate that
+stands at the middle of its own registers, 52.8 um from the branch buffer whose leaf it replaced, and that gate
+takes 31 ps where a leaf buffer took about 25. The gate copies are placed at placement, before the tree exists, so
+nothing keeps a gate near its branch. Skew stays within 80 ps in every mode (69.8 ps at SS).
+
+Hold buffers by the class of pin that they protect (``scripts/hold_buffers.tcl``), against release 1.2's 112 on
+scan SI pins and 870 on functional D pins:
+
+.. code-block:: text
+
+   hold_buffers scan_si           255     26.0 um2
+   hold_buffers functional_d      936     95.5 um2
+   hold_buffers input_port        306     31.2 um2
+   hold_buffers macro_input         4      0.4 um2
+   hold_buffers total            1501    153.2 um2
 
 Power
 =====

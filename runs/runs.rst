@@ -148,3 +148,33 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0 (sign-off)
      - 9,430
      - 53.0%
+   * - r14
+     - Power breakdown of r13's release 1.2 database and load rates of release 1.2's RTL (no build)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r15
+     - Release 2.0, clock gates: GDS, sign-off (slew, clock slew at TT, power goal and one fault missed)
+     - +5.3
+     - +992.2
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,734
+     - 50.8%
+   * - r16
+     - Release 2.0: r15's routing with the repaired ECO rounds, GDS, sign-off (power goal failed, mutants open), views
+     - +8.6
+     - +990.8
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,762
+     - 50.8%
