@@ -149,3 +149,46 @@ Bench runs are named by their ``+test=`` value.
 
 The models added findings of their own, each with a rule and a test. They are listed in *GVRX specification*,
 Verification.
+
+Release 2.0: clock gating
+=========================
+
+The clock gating plan of release 2.0 was reviewed in the same way, against ordinary operation, limits and mode changes,
+and the budgets. Its findings are numbered PR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - An enable with 41 ps of placed slack passes a 40 ps screen with ideal clocks. Once the tree is built its gate
+       is clocked one leaf stage (about 49 ps) before its registers, and clock OCV takes about 17 ps more, so the
+       gating check ends near -25 ps, found only at sign-off after routing.
+     - serious
+     - At placement every gate's clock pin is timed 50 ps early, setup repair works on that basis with a 30 ps margin,
+       and an enable under 30 ps is taken from one stage earlier or its group stays free. Deep enables were left
+       free from the start (five ``dma_out`` groups).
+     - ``gating_placed.rpt`` of each flow run (r15, whose placement r16 keeps: 204 gates, worst 28.7 ps, one under the margin), sign-off's gating slack in every mode at SS and FF
+       (r16: passed in every mode at SS, TT and FF)
+   * - PR-2
+     - The core data path loads on about 0.68 of edges, not 0.34, and the rx data path on 0.97. A 256-bit rx group
+       gated by size alone saves about 3% of its clock power, while its gates clock on every edge.
+     - minor
+     - The load rates are measured, and a group is gated only where its idle fraction times its width exceeds its
+       gates' own clock load, three registers a gate and one gate for each 40 registers.
+     - ``make load_rates`` (group tables in ``scripts/load_groups/``), runs r14 and r16 (power by group, domain
+       and unit before and after)
+   * - PR-3
+     - The write-data registers of a line-buffer macro qualify as a gated group. Sharing the gated leaf, the macro
+       misses the last word of a burst. On a free leaf of its own, it is clocked apart from its inputs and costs hold
+       buffers.
+     - minor
+     - Registers that drive macro inputs stay free and share a leaf with their macro's clock pin. The gating check in
+       ``scripts/check_design.py`` fails on a gate that drives one of them or a macro clock pin.
+     - The locked testbench on the RTL and on both netlists (sign-off's ``bench`` and ``gatesim``), the
+       ``gated_macro_input`` fault, hold at FF and the hold buffers by class in r16

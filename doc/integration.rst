@@ -235,6 +235,29 @@ share must be counted in your budget.
 For IR analysis each ``fakeram_256x128`` draws 4 mW and each of the ten 32x46 macros 1.5 mW, 31 mW for the 14
 macros. The logic power comes from the activity of the testbench's sustained workload.
 
+The block's power on the sustained workload at TT is given in Measured figures. Of it, about 80 mW are the memories:
+the kit's memory Liberty charges 1.345 pJ on every edge of a macro's clock pin whether or not the macro is accessed
+(3.03 mW a pin on ``core_clk``), and the specified 31 mW come on top. Use the measured figure for the chip's power
+budget, and note that it is an estimate while the memories have only their typical views.
+
+Clock gates
+-----------
+
+Since release 2.0, 98 register groups are clocked through clock gates (``ICGx*DC`` cells after sizing, 226 in
+the layout after cloning and splitting). Their test enable is ``scan_en``, so every gate is open in shift, and in
+capture the functional enables act on the two at-speed pulses. Your test program needs no change. Each gate's enable
+is timed against the gate's own clock pin, which is one leaf stage earlier than its registers' clock. At placement
+every enable was timed with that pin 50 ps early and had to keep 30 ps of slack. Sign-off's clock-gating checks are
+part of its slack figures in every mode and corner.
+
+OpenSTA passes no rising edge through an ICG cell whose SE pin is held at 1. If you time the block's netlist in
+shift with ``set_case_analysis 1`` on ``scan_en``, as the shift SDC of the views does, move that case analysis from
+the port to every pin that ``scan_en`` reaches except the gates' SE pins, or the gated registers go untimed in your
+shift analysis. The views' own read-back does this (``scripts/handoff/session.tcl``).
+
+Hold at FF is repaired to at least 6 ps in every mode, so that the flat timing of the NIC, which carries two engines,
+keeps a margin over the block's own.
+
 Test
 ====
 
@@ -367,12 +390,11 @@ The chains are ordered by clock leaf after the clock tree is built, so consecuti
 Measured figures
 ================
 
-All figures below are for release 1.2, from run r13 on ECO 1's final layout. Timing, clock arrival, IR drop and
-power come from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
+All figures below are for release 2.0, from run r16 on its final layout. Timing, clock arrival, IR drop and power come
+from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
 ``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture pulses from
-``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS. Release 1.1's figures (run r11)
-differ only in hold (+2.2 ps at FF), in its chains (349 to 350 flip-flops on ``rx_clk``) and by 0.1 ps or less in
-the clock figures.
+``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS and FF. Release 1.2's figures (run
+r13) are in its own commit, 132cb42.
 
 .. list-table::
    :header-rows: 1
@@ -384,57 +406,57 @@ the clock figures.
      - Run
    * - Setup slack, SS, ``func`` and ``capture``
      - 0 ps
-     - +6.7 ps
-     - r13
+     - +8.6 ps
+     - r16
    * - Setup slack, SS, ``shift``
      - 0 ps
-     - +718.1 ps
-     - r13
+     - +717.7 ps
+     - r16
    * - Hold slack, FF, every mode
      - 0 ps
-     - +9.1 ps
-     - r13
+     - +7.9 ps
+     - r16
    * - ``core_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 294.4 to 327.1 ps at SS, 198.7 to 230.1 ps at FF
-     - r13
+     - 297.8 to 368.4 ps at SS (over the limit), 205.8 to 263.4 ps at FF
+     - r16
    * - ``rx_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 208.2 to 231.6 ps at SS, 135.0 to 154.2 ps at FF
-     - r13
+     - 195.4 to 237.4 ps at SS, 124.6 to 162.4 ps at FF
+     - r16
    * - Skew, ``core_clk`` and ``rx_clk``
      - 80 ps
-     - 32.7 and 23.4 ps at SS, 31.4 and 19.2 ps at FF
-     - r13
-   * - Clock slew at the register and macro clock pins, TT
+     - 70.6 and 42.0 ps at SS, 57.6 and 37.8 ps at FF
+     - r16
+   * - Clock slew at the register, gate and macro clock pins, TT
      - 60 ps
-     - 56.8 ps
-     - r13
+     - 49.5 ps
+     - r16
    * - Mean clock arrival at the registers, ``core_clk`` and ``rx_clk``, ``func``
      -
-     - 284.6 and 202.2 ps at SS, 195.3 and 132.2 ps at FF
-     - r13
-   * - ``scan_en`` to every SE pin, SS
+     - 304.9 and 198.1 ps at SS, 215.7 and 132.3 ps at FF
+     - r16
+   * - ``scan_en`` to every SE pin, clock gates included, SS
      - 1,777.78 ps
-     - 1,063.2 ps slack
-     - r13
+     - 977.0 ps slack
+     - r16
    * - First capture pulse after the ``scan_en`` fall, SS
      -
-     - 3.19 to 4.09 ``core_clk`` and 3.06 to 4.03 ``rx_clk`` periods, two pulses in each of 16 captures per controller
-     - r13
+     - 3.18 to 4.08 ``core_clk`` and 3.36 to 4.06 ``rx_clk`` periods, two pulses in each of 16 captures per controller
+     - r16
    * - Scan chains
      - 32, within 10%
-     - 25 on ``core_clk`` (342 to 343 flops), 7 on ``rx_clk`` (349 to 351)
-     - r13
+     - 25 on ``core_clk`` (341 to 342 flops), 7 on ``rx_clk`` (349 to 350)
+     - r16
    * - Static IR drop
      - 3% per rail
-     - 2.21% on VDD and 1.97% on VSS (15.5 and 13.8 mV) at a FIFO macro (estimate)
-     - r13
+     - 2.22% on VDD and 1.98% on VSS (15.5 and 13.8 mV) at a FIFO macro (estimate)
+     - r16
    * - Power on the sustained workload, TT
-     -
-     - 112.0 mW, of which 82.1 mW in the memories by their Liberty (estimate)
-     - r13
+     - 95.2 mW (goal)
+     - 106.38 mW, of which 81.9 mW in the memories by their Liberty and specified power (estimate)
+     - r16
    * - Utilization (cells, taps and macros over the core)
      - 54%
-     - 53.0%
-     - r13
+     - 50.8%
+     - r16

@@ -1032,6 +1032,14 @@ that spans more than 60 um or drives more than 12 buffers, and a leaf net that s
 two, with a buffer of the same kind on the same input net for the far half. Sign-off reads at most 56.7 ps of clock
 slew at TT at the register and macro clock pins against its 60 ps limit. r10's leaves of 60 sinks had reached 81.5 ps.
 
+Since release 2.0 the tree is built over every register, gated or not, so that the builder sizes and balances it
+for all of them. Each gate then takes the place of the leaf buffer that holds most of its registers, on that
+buffer's input net, and takes its registers back. A leaf buffer left without a load is removed. Gates count as leaf
+buffers when long or crowded branches are split, because a branch net can carry more than 30 loads once gates join
+it. Before the tree, each gate is cloned once for every location cluster of up to 32 of its registers and placed at
+the cluster's middle, and sized to ``ICGx5p33DC``, ``ICGx6p67DC`` or ``ICGx8DC`` by load. The ECO gives the far half
+of a gated net longer than 50 um a copy of its gate. Insertion and skew are measured through the gates.
+
 FIFO depth
 ----------
 

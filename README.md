@@ -8,11 +8,92 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX release 1.2 layout, 220 x 138 um core](runs/r13_eco1.png)
+![GVRX release 2.0 layout, 220 x 138 um core](runs/r16_final.png)
 
-Release 1.2's layout from run r13: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
-purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey. ECO 1's
-gate change is marked magenta and its hold buffers cyan.
+Release 2.0's layout from run r16: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
+purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey, clock
+gates as yellow squares.
+
+## Release 2.0
+
+Release 2.0 gates the clocks of the register groups that hold their value on most edges, to cut the workload's power.
+Release 1.2 drew 112.0 mW on the sustained workload at TT. A breakdown of that figure (run r14,
+`runs/r14_power_baseline.rst`) put 79.9 mW in the memories (their clock pins, which the kit's Liberty charges on
+every edge, and their specified power), 12.8 mW in register clock pins and 8.2 mW in the clock tree. By the gating
+rules (*GVRX specification*, Clock gating), 98 groups of 5,144 registers are now clocked through `gvrx_clock_gate`,
+chosen by their load rate in the workload, and lose their enable multiplexers, which takes 9,064 cells out of
+synthesis. The function at every port, the testbench, the outline, pins, macro placement, power grid and 32 chains
+are release 1.2's. ECO 1's check of stream settings, built as a patch in release 1.2, is now part of `rtl/`, the
+model and the cases.
+
+The flow clones each gate per cluster of up to 32 registers and sizes it, repairs and reports every enable with the
+gate's clock pin timed one leaf stage early, builds the tree over every register and then puts each gate in place of
+the leaf buffer that held most of its registers, and splits long gated nets in the ECO. Release 2.0 is commit
+cafa46d, built by run r16 (`runs/r16_gating_release.rst`).
+
+**Release 2.0 is not signed off.** Run r16 (`runs/r16_gating_release.rst`) ended in SIGNOFF FAIL with 26 groups
+passed: the power goal failed at 106.38 mW against 95.2 mW, and the mutant score (23 of 30 against 26) stayed open.
+Both now stand in `signoff/pending` with their figures and causes. Setup (+8.6 ps at SS), hold (+7.9 ps at FF, above
+the 6 ps kept for flat timing), the clock-gating checks, slew, clock slew, DRC, LVS, routing, equivalence and the gate
+simulations passed in every mode and corner. Of the own checks, `scripts/clock_report.tcl` fails: the latest
+`core_clk` register is reached at 368.4 ps at SS in `func` and `capture`, over the 350 ps limit, behind a gate copy
+that takes 33.6 ps where a leaf buffer took about 25. `make handoff` wrote and read back every view, but its read-back of shift hold differs from sign-off's by up to
+0.46 ps (listed). Every other own check passed. Power fell by 5.65 mW (5.0%),
+because 79.9 mW of release 1.2's 112.0 mW sit in the memories, which the gating rules leave alone (r14).
+
+Power on the sustained workload at TT, by `make power_breakdown`, which agrees with sign-off to 0.000% on both builds:
+
+| Group | Release 1.2 (r13), mW | Release 2.0 (r16), mW |
+|---|---|---|
+| Memories, clock pins (Liberty) | 48.91 | 48.91 |
+| Memories, specified power | 31.00 | 31.00 |
+| Registers, clock pins | 12.84 | 7.57 |
+| Clock tree buffers and clock nets | 8.17 | 7.40 |
+| Combinational | 6.60 | 6.18 |
+| Registers, data and outputs | 2.24 | 2.50 |
+| Memories, access and leakage | 2.23 | 2.01 |
+| Clock gates | 0 | 0.74 |
+| Trunk buffers and controllers | 0.06 | 0.06 |
+| Total (sign-off's `power_mw`) | 112.03 | 106.38 |
+
+## Targets and results
+
+| Target (specification) | Limit | Release 2.0 (r16) | Release 1.2 (r13) |
+|---|---|---|---|
+| Setup, SS, every mode | 0 ps slack | +8.6 ps in `func` and `capture`, +717.7 ps in `shift`, sign-off | +6.7 ps |
+| Hold, SS and FF, every mode | 0 ps slack, 6 ps kept at FF for flat timing | +7.9 ps at FF, sign-off | +9.1 ps |
+| Clock-gating checks, every mode and corner | 0 ps slack | passed in sign-off's slack check; placed enables 28.7 ps at worst with the gate clock 50 ps early (margin about 30 ps) | |
+| Insertion delay per fast clock, every mode | 350 ps | core 368.4 ps (over), rx 237.4 ps at SS; 263.4 and 162.4 ps at FF | core 327.1 ps, rx 231.6 ps at SS |
+| Skew per domain, every mode | 80 ps | core 70.6 ps, rx 42.0 ps at SS; 57.6 and 37.8 ps at FF | core 32.7 ps, rx 23.4 ps at SS |
+| Clock slew at TT (sign-off) | 60 ps | 49.5 ps, no pin over | 56.8 ps |
+| Utilization in a 1.6:1 core | 54% | 50.8% routed | 53.0% |
+| SLVT share | 35% of cells | 6.6% | 5.9% |
+| Signal layers | M1 to M7 | M2 to M7 | the same |
+| Static IR drop per rail | 3% | 2.22% VDD, 1.98% VSS (estimate, memories at their specified power) | 2.21% and 1.97% |
+| Scan chains | 32, lengths within 10% | 32, 341 to 350 flops; shift simulation passes | 32, 342 to 351 flops |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 977.0 ps of slack, the gates' SE pins included | 1,063.2 ps of slack |
+| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | 10, and 12 |
+| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | 15.37 |
+| Power on the workload at TT (goal) | 95.2 mW | 106.38 mW (open) | 112.03 mW |
+| Cells | about 48,000 planned, corrected to 66,000 | 56,573 synthesized, 59,440 routed | 65,637 and 67,429 |
+| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | the same |
+| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches, no exclusions | 98.9% and 98.7% |
+| Mutants | 26 of 30 | 23 of 30 (open), 19 of 20 in control logic | 24 of 30 (open) |
+
+Release 2.0's figures are from run r16, release 1.2's from run r13. Timing, IR, power and the goals come from
+`signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches a memory
+rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
+estimates. `runs/signoff.csv` holds r16's main figures, written by `signoff run --record`.
+
+Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r16's layout (ps; in shift
+from the controller outputs, where the scan clocks are defined):
+
+| Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
+|---|---|---|---|---|---|
+| `func`, `capture` | `core_clk` | 297.8 to 368.4 | 70.6 | 205.8 to 263.4 | 57.6 |
+| `func`, `capture` | `rx_clk` | 195.4 to 237.4 | 42.0 | 124.6 to 162.4 | 37.8 |
+| `shift` | `scan_clk_core` | 220.7 to 291.4 | 70.7 | 153.5 to 211.1 | 57.6 |
+| `shift` | `scan_clk_rx` | 130.5 to 172.5 | 42.0 | 85.3 to 123.1 | 37.8 |
 
 ## Release 1.2
 
@@ -63,49 +144,6 @@ Release 1.0 (f06e205, run r10) had failed setup, clock slew at TT and three M4 r
 smaller clock leaves, long tree nets split in two, no double-width clock rule, setup repaired to a margin at each
 stage, and an ECO that reroutes only its own nets (`runs/r11_closure_signoff.rst`).
 
-## Targets and results
-
-| Target (specification) | Limit | Release 1.2 (r13) | Release 1.1 (r11) |
-|---|---|---|---|
-| Setup, SS, every mode | 0 ps slack | +6.7 ps in `func` and `capture`, +718.1 ps in `shift`, sign-off | the same |
-| Hold, SS and FF, every mode | 0 ps slack (release 1.2 keeps 6 ps at FF for flat timing) | +9.1 ps at FF, sign-off | +2.2 ps |
-| Insertion delay per fast clock, every mode | 350 ps | core 327.1 ps, rx 231.6 ps at SS | 327.2 and 231.5 ps |
-| Skew per domain, every mode | 80 ps | core 32.7 ps, rx 23.4 ps at SS; 31.4 and 19.2 ps at FF | 32.8, 23.4; 31.4, 19.2 ps |
-| Clock slew at TT (sign-off) | 60 ps | 56.8 ps, no pin over | 56.7 ps |
-| Utilization in a 1.6:1 core | 54% | 53.0% routed | 53.0% |
-| SLVT share | 35% of cells | 5.9% | 5.9% |
-| Signal layers | M1 to M7 | M2 to M7 | the same |
-| Static IR drop per rail | 3% | 2.21% VDD, 1.97% VSS (estimate, memories at their specified power) | the same |
-| Scan chains | 32, lengths within 10% | 32, 342 to 351 flops; shift simulation passes | 342 to 350 |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 715 ps (1,063.2 ps of slack) | 1,063.3 ps of slack |
-| FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | the same |
-| Cells | about 48,000 planned, corrected to 66,000 | 65,637 synthesized, 67,429 routed | 66,036 and 67,276 |
-| Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | the same |
-| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | the same |
-| Coverage | 90% lines and branches | 98.9% lines, 98.7% branches, no exclusions | 98.9% and 98.6% |
-| Mutants | 26 of 30 | 24 of 30 (open) | 24 of 30 (open) |
-| ECO: cells moved, removed, resized (goals) | 0 | 0, 0, 0 | |
-| ECO: cells added, nets rerouted (goals) | 153, 380 | 153, 380 | |
-
-Every release 1.2 figure is from run r13, built from an empty `build/` at ccfedd6 and brought forward to 132cb42 before
-the stages that read the later changes (`runs/r13_eco1.rst`). Release 1.1's figures are from run r11 at 68d7d75, which
-runs r12 and r13 repeated from empty builds (r13's release 1.1 DEF and netlist are byte-identical to r12's). Timing, IR and the goals
-come from `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches
-a memory rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
-estimates. `runs/signoff.csv` holds r11's main figures for `gvrx` and r13's for `gvrx_eco1`, each written by `signoff
-run --record`.
-
-Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r13's ECO 1 layout (ps; in
-shift from the controller outputs, where the scan clocks are defined). Release 1.1's figures differ by 0.1 ps at most
-(`runs/r13_eco1.rst`):
-
-| Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
-|---|---|---|---|---|---|
-| `func`, `capture` | `core_clk` | 294.4 to 327.1 | 32.7 | 198.7 to 230.1 | 31.4 |
-| `func`, `capture` | `rx_clk` | 208.2 to 231.6 | 23.4 | 135.0 to 154.2 | 19.2 |
-| `shift` | `scan_clk_core` | 214.4 to 247.1 | 32.7 | 149.6 to 181.0 | 31.4 |
-| `shift` | `scan_clk_rx` | 140.1 to 163.4 | 23.3 | 94.0 to 113.2 | 19.2 |
-
 ## Planned size
 
 GVRX was estimated at about 48,000 cells before its RTL was written. At the planned 16 lanes synthesis gives 66,036
@@ -137,7 +175,9 @@ in a 1.6:1 rectangle, and the locked limits hold it as the `die_area_um2` goal:
 
 A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`. One such change
 followed r07, from a failing gate simulation: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
-Release 1.2's functional change was built as ECO 1's patch (`runs/r13_eco1.rst`) and is now part of `rtl/`.
+Release 1.2's functional change was built as ECO 1's patch (`runs/r13_eco1.rst`) and is now part of `rtl/`. Release
+2.0's clock gates change the RTL for the reason that run r14 gives (`runs/r14_power_baseline.rst`): register clock
+pins and the clock tree held 21 mW of the workload's 112 mW.
 
 ## Tools
 
@@ -158,6 +198,8 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 | `make checks` | Four-state reset simulation, FIFO-read-to-write latency, peak rate, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make power_breakdown` | Power by group, clock domain and unit from sign-off's workload activity on the final layout (an analysis), checked against sign-off's total |
+| `make load_rates` | Each enabled register group's load rate in the workload on release 1.2's RTL, and each clock gate's enable duty on this one |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds into a fresh `build/`.
 
@@ -174,9 +216,9 @@ check sees it fail.
 | `scripts/latency_check.py` | FIFO read to line-buffer write, 12 `core_clk` cycles at most |
 | `scripts/peak_rate.py` | The peak run's rate at the DMA port against the goal, cross-checked within 1% against the rate over the cycles in which the FIFO holds data |
 | `tests/occ/run.sh` | Each controller gives exactly two full-period pulses per capture, returns to shift and passes the fast clock in functional use, on the RTL and on both controllers cut from the final netlist, with no delays and with SDF at SS and FF |
-| `scripts/check_design.py` | Utilization, SLVT share, scan chain balance, and the chain proof behind the shift-mode hold exception: every chain stays in one controller's tree, and the only cells that take the other domain's data while `scan_en` is high feed only D pins of chain flip-flops |
-| `scripts/clock_report.tcl` | Insertion delay and skew per domain, mode and corner, with the clock slew at every tree pin |
-| `scripts/scan_enable_timing.tcl` | `scan_en` to every SE pin within two `core_clk` periods, which sign-off holds constant |
+| `scripts/check_design.py` | Utilization, SLVT share, scan chain balance, the chain proof behind the shift-mode hold exception (every chain stays in one controller's tree, and the only cells that take the other domain's data while `scan_en` is high feed only D pins of chain flip-flops), and the clock gates: each gate's SE on `scan_en`, its registers in one domain, and no gate on a macro clock pin, a synchronizer, a Gray pointer, a controller register or a register that drives a macro input |
+| `scripts/clock_report.tcl` | Insertion delay and skew per domain, mode and corner, traced through the clock gates, with the clock slew at every tree pin |
+| `scripts/scan_enable_timing.tcl` | `scan_en` to every SE pin, the clock gates' included, within two `core_clk` periods, which sign-off holds constant |
 
 `make signoff` also writes a report that judges nothing, the hold buffers by the class of pin that they protect
 (`scripts/hold_buffers.tcl`). For run records, `scripts/worst_paths.tcl` lists the worst endpoints of a mode at a
