@@ -29,16 +29,18 @@ model and the cases.
 The flow clones each gate per cluster of up to 32 registers and sizes it, repairs and reports every enable with the
 gate's clock pin timed one leaf stage early, builds the tree over every register and then puts each gate in place of
 the leaf buffer that held most of its registers, and splits long gated nets in the ECO. Release 2.0 is commit
-cafa46d, built by run r16 (`runs/r16_gating_release.rst`).
+cafa46d, built by run r16 (`runs/r16_gating_release.rst`) from run r15's routed database, which the same scripts
+built from synthesis at 5a40911 (`runs/r15_gating_first.rst`). It has not yet been built in one run from an empty
+`build/`.
 
 **Release 2.0 is not signed off.** Run r16 (`runs/r16_gating_release.rst`) ended in SIGNOFF FAIL with 26 groups
 passed: the power goal failed at 106.38 mW against 95.2 mW, and the mutant score (23 of 30 against 26) stayed open.
 Both now stand in `signoff/pending` with their figures and causes. Setup (+8.6 ps at SS), hold (+7.9 ps at FF, above
 the 6 ps kept for flat timing), the clock-gating checks, slew, clock slew, DRC, LVS, routing, equivalence and the gate
 simulations passed in every mode and corner. Of the own checks, `scripts/clock_report.tcl` fails: the latest
-`core_clk` register is reached at 368.4 ps at SS in `func` and `capture`, over the 350 ps limit, behind a gate copy
-that takes 33.6 ps where a leaf buffer took about 25. `make handoff` wrote and read back every view, but its read-back of shift hold differs from sign-off's by up to
-0.46 ps (listed). Every other own check passed. Power fell by 5.65 mW (5.0%),
+`core_clk` register is reached at 368.4 ps at SS in `func` and `capture`, over the 350 ps limit (listed), behind a gate
+copy that takes 33.6 ps where a leaf buffer took about 25. `make handoff` wrote and read back every view, but its read-back of shift hold differs from sign-off's by up to
+0.46 ps (listed). Every other own check passed. Power fell by only 5.65 mW (5.0%),
 because 79.9 mW of release 1.2's 112.0 mW sit in the memories, which the gating rules leave alone (r14).
 
 Power on the sustained workload at TT, by `make power_breakdown`, which agrees with sign-off to 0.000% on both builds:
