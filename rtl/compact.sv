@@ -166,13 +166,31 @@ module compact
     end
   end
 
+  // Keep split_first on the free clock. It is ORed into the current word in every cycle, so it
+  // must load zeros between beats.
   always_ff @(posedge clk) begin
     split_first       <= by_fill & widen(first_mask);
-    split_second      <= by_fill & widen(second_mask);
-    split_rest        <= (pixel_eol ? by_eol : by_fill) & widen(rest_mask);
     split_flush_final <= pixel_flush_final;
     split_stream      <= pixel_stream;
     split_slot        <= pixel_slot;
+  end
+
+  // Gate the line-end word and the rest
+  logic split_load;
+  logic split_clk;
+
+  assign split_load = pixel_valid && pixel_beat;
+
+  gvrx_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (split_load),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_second <= by_fill & widen(second_mask);
+    split_rest   <= (pixel_eol ? by_eol : by_fill) & widen(rest_mask);
   end
 
   // A read-back of the word that C2 flushes in this cycle would read the slot before the
@@ -325,8 +343,34 @@ module compact
     end
   end
 
-  // Update the accumulator; a flush or a read-back starts an empty word
+  // Mark the cycles in which the accumulator can change. It takes a new value only after a
+  // command in C1 or while a read-back is awaited, and otherwise loads its own value. The mark
+  // is set in reset, so that the first cycle after a reset of any length also loads.
+  logic accumulator_live;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulator_live <= 1'b1;
+    end else begin
+      accumulator_live <= pixel_valid || split_restore || restore_wait;
+    end
+  end
+
+  // Gate the accumulator
+  logic accumulator_load;
+  logic accumulator_clk;
+
+  assign accumulator_load = rst || accumulator_live;
+
+  gvrx_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_load),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  // Update the accumulator; a flush or a read-back starts an empty word
+  always_ff @(posedge accumulator_clk) begin
     if (rst || split_restore || (split_flush && !forward)) begin
       accumulator <= '0;
     end else begin

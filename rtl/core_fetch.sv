@@ -738,6 +738,7 @@ module core_fetch
   stream_context u_context (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .lookup           (entry_start),
     .lookup_stream    (entry_stream),
     .entry_ready      (entry_ready),
@@ -947,7 +948,31 @@ module core_fetch
     end
   end
 
+  // Keep these fields on the free clock. Synthesis merges them with f3_k, f3_rem, f3_slot, due_group
+  // and burst.stream, which load on every edge, so gating them would add flip-flops.
   always_ff @(posedge clk) begin
+    beat_cmd.pixels <= k;
+    beat_cmd.stream <= active_stream;
+    beat_cmd.eol_at <= cur_rem[4:0];
+    beat_cmd.slot <= slot;
+  end
+
+  // Gate the command fields. Every command comes from a half in the read pipeline (tag3_valid) or
+  // from a pending sequencer phase (running low), so the enable is taken from those two registers
+  // rather than from the valid's own cone. unpack uses the fields only in cycles with beat_cmd.valid.
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = tag3_valid | !running;
+
+  gvrx_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (command_load),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     beat_cmd.beat <= plan_fire;
     beat_cmd.data <= plan_data;
     beat_cmd.nbits <= plan_nbits;
@@ -955,14 +980,10 @@ module core_fetch
     beat_cmd.shift <= plan_skip ? 4'd0 : cur_r;
     beat_cmd.load <= plan_run & pkt_first & pkt_load;
     beat_cmd.load_bits <= 11'(pkt_load_bits);
-    beat_cmd.pixels <= k;
     beat_cmd.parity <= cur_parity;
     beat_cmd.tail <= good_end;
-    beat_cmd.stream <= active_stream;
     beat_cmd.fill <= plan_fire ? fill : close_fill;
     beat_cmd.eol <= plan_fire & step.eol;
-    beat_cmd.eol_at <= cur_rem[4:0];
-    beat_cmd.slot <= slot;
     beat_cmd.restore <= do_restore | setup_restore;
     beat_cmd.flush <= !plan_fire & (do_park | close_now);
     beat_cmd.flush_final <= !plan_fire & close_now;

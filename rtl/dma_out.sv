@@ -51,6 +51,10 @@ module dma_out
   localparam int RECORDS  = 16;
   localparam int RECORD_W = $clog2(RECORDS);
 
+  // the final-write marks of two streams share a clock gate
+  localparam int PAIRS  = STREAMS / 2;
+  localparam int PAIR_W = 512 / PAIRS;
+
   // A beat is counted from its read request to its handshake: one request, three read
   // stages, the output register and one cycle for the count itself, because tready is
   // kept out of the issue decision. The queue holds what arrives while the output waits.
@@ -115,6 +119,13 @@ module dma_out
   logic [511:0]        written;
   logic [511:0]        written_set;
   logic [511:0]        written_clear;
+  logic [1:0]          mark_valid;
+  logic [8:0]          mark_first_id;
+  logic [8:0]          mark_second_id;
+  logic                mark_clear;
+  logic [8:0]          mark_clear_id;
+  logic [PAIRS-1:0]    mark_pair;
+  logic [7:0]          written_group;
 
   logic                next_valid;
   logic                next_load;
@@ -164,6 +175,8 @@ module dma_out
   logic                request_taken;
 
   logic [2:0]          stage_valid;
+  logic [2:0]          stage_moved;
+  logic [2:0]          stage_clk;
   beat_t               stage_beat [3];
   logic [191:0]        arrival_data;
 
@@ -259,26 +272,76 @@ module dma_out
   assign second_id  = {written_addr[1], 1'b1};
   assign request_id = {request_addr, request_bank};
 
-  always_comb begin
-    written_set   = '0;
-    written_clear = '0;
-    if (written_valid[0]) begin
-      written_set[first_id] = 1'b1;
-    end
-    if (written_valid[1]) begin
-      written_set[second_id] = 1'b1;
-    end
-    if (request_valid && request_read) begin
-      written_clear[request_id] = 1'b1;
+  // Register each cycle's sets and clears, and the stream pairs that they touch. The marks reach
+  // written one cycle late, so that each pair's gate enable comes straight from a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= '0;
+      mark_clear <= 1'b0;
+      mark_pair  <= '0;
+    end else begin
+      mark_valid <= written_valid;
+      mark_clear <= request_valid && request_read;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        mark_pair[pair] <= (written_valid[0] && first_id[8:5] == 4'(pair))
+                        || (written_valid[1] && second_id[8:5] == 4'(pair))
+                        || (request_valid && request_read && request_id[8:5] == 4'(pair));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      written <= '0;
-    end else begin
-      written <= (written & ~written_clear) | written_set;
+    mark_first_id  <= first_id;
+    mark_second_id <= second_id;
+    mark_clear_id  <= request_id;
+  end
+
+  always_comb begin
+    written_set   = '0;
+    written_clear = '0;
+    if (mark_valid[0]) begin
+      written_set[mark_first_id] = 1'b1;
     end
+    if (mark_valid[1]) begin
+      written_set[mark_second_id] = 1'b1;
+    end
+    if (mark_clear) begin
+      written_clear[mark_clear_id] = 1'b1;
+    end
+  end
+
+  // Gate each stream pair
+  for (genvar i = 0; i < PAIRS; i++) begin : gen_pair
+    logic pair_load;
+    logic pair_clk;
+
+    assign pair_load = mark_pair[i] || rst;
+
+    gvrx_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_load),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (rst) begin
+        written[PAIR_W*i +: PAIR_W] <= '0;
+      end else begin
+        written[PAIR_W*i +: PAIR_W] <= (written[PAIR_W*i +: PAIR_W] & ~written_clear[PAIR_W*i +: PAIR_W])
+                                     | written_set[PAIR_W*i +: PAIR_W];
+      end
+    end
+  end
+
+  // Read one group as it stands now, with the marks still on their way applied
+  always_comb begin
+    written_group = written[{next_record.stream, next_record.group, 3'd0} +: 8];
+    if (mark_clear && mark_clear_id[8:3] == {next_record.stream, next_record.group}) begin
+      written_group[mark_clear_id[2:0]] = 1'b0;
+    end
+    written_group = written_group | landed(mark_valid, mark_first_id, mark_second_id, next_record.stream,
+                                           next_record.group);
   end
 
   // Stage the next burst; an empty queue passes a new burst straight through
@@ -387,7 +450,7 @@ module dma_out
       cur_remaining   <= next_record.width - {next_record.offset, 4'd0};
       cur_index       <= '0;
       cur_word_line   <= next_record.line;
-      cur_flags       <= written[{next_record.stream, next_record.group, 3'd0} +: 8]
+      cur_flags       <= written_group
                        | landed(written_valid, first_id, second_id, next_record.stream, next_record.group);
       is_word         <= next_record.words != '0;
       last_word       <= next_record.words == 4'd1;
@@ -462,9 +525,36 @@ module dma_out
     end
   end
 
+  // Mark the edges after which each stage's source has changed. The chain has no reset, so
+  // that a beat issued in the first reset cycle still moves through the stages as it did when
+  // they loaded on every edge.
   always_ff @(posedge clk) begin
+    stage_moved <= {stage_moved[1:0], issue};
+  end
+
+  // Gate each stage
+  for (genvar i = 0; i < 3; i++) begin : gen_stage
+    logic stage_load;
+
+    assign stage_load = stage_moved[i];
+
+    gvrx_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[i])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
     stage_beat[0] <= request_beat;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     stage_beat[1] <= stage_beat[0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
     stage_beat[2] <= stage_beat[1];
   end
 
@@ -573,7 +663,7 @@ module dma_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     credit_stream <= request_beat.stream;
     credit_count  <= request_beat.credit;
   end

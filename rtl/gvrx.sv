@@ -160,6 +160,7 @@ module gvrx
 
   // payload FIFO between the domains
   payload_fifo u_payload_fifo (
+    .scan_en     (scan_en),
     .wr_clk      (rx_gclk),
     .wr_rst      (rx_rst),
     .wr_peer_rst (rx_peer_rst),

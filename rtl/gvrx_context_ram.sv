@@ -2,6 +2,7 @@
 
 module gvrx_context_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic         write,
   input  logic [4:0]   addr,
@@ -39,9 +40,23 @@ module gvrx_context_ram (
   always_ff @(posedge clk) begin
     read_q <= read;
     capture_q <= read_q;
-    if (capture_q) begin
-      rdata <= macro_out;
-    end
+  end
+
+  // Gate the read word
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = capture_q;
+
+  gvrx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_out;
   end
 
 endmodule

@@ -3,6 +3,8 @@
 module payload_fifo
   import gvrx_pkg::*;
 (
+  input  logic       scan_en,
+
   // write side, rx_clk
   input  logic       wr_clk,
   input  logic       wr_rst,
@@ -154,12 +156,36 @@ module payload_fifo
   half_t high_half;
   logic  high_read;
   logic  high_selected;
+  logic  read_landed;
 
   always_ff @(posedge rd_clk) begin
-    low_half <= read_word[0 +: HALF_MACROS*WORD_W];
-    high_half <= read_word[HALF_MACROS*WORD_W +: HALF_MACROS*WORD_W];
     high_read <= read_high;
     high_selected <= high_read;
+  end
+
+  // Mark the edges after which the macros' output has changed. The mark has no reset, so that a
+  // read issued in the first reset cycle still reaches both halves as it did when they loaded on
+  // every edge.
+  always_ff @(posedge rd_clk) begin
+    read_landed <= read_issue;
+  end
+
+  // Gate the halves
+  logic half_load;
+  logic half_clk;
+
+  assign half_load = read_landed;
+
+  gvrx_clock_gate u_half_gate (
+    .clk         (rd_clk),
+    .enable      (half_load),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    low_half <= read_word[0 +: HALF_MACROS*WORD_W];
+    high_half <= read_word[HALF_MACROS*WORD_W +: HALF_MACROS*WORD_W];
   end
 
   assign rd_data = high_selected ? high_half : low_half;

@@ -161,11 +161,9 @@ module place_divider
         multiplier <= payload_bytes;
         pixel_size <= size_of(format);
         divisor <= width;
-        product <= '0;
         count <= 5'(PAYLOAD_W / 2 - 1);
       end
       MULTIPLY: begin
-        product <= product_next;
         multiplier <= multiplier << 2;
         count <= count - 5'd1;
       end
@@ -209,6 +207,28 @@ module place_divider
 
   always_ff @(posedge triple_clk) begin
     triple <= {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};
+  end
+
+  // Gate the product. It is cleared in TRIPLE rather than in every idle cycle, since nothing reads it
+  // between SCALE and the next MULTIPLY.
+  logic product_load;
+  logic product_clk;
+
+  assign product_load = phase == TRIPLE | phase == MULTIPLY;
+
+  gvrx_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (phase == TRIPLE) begin
+      product <= '0;
+    end else begin
+      product <= product_next;
+    end
   end
 
   // Gate the pixel quotient

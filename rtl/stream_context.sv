@@ -5,6 +5,7 @@ module stream_context
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // lookup of one stream; entry and format hold from entry_ready until the next lookup
   input  logic                lookup,
@@ -78,12 +79,13 @@ module stream_context
   end
 
   gvrx_context_ram u_ram (
-    .clk   (clk),
-    .read  (issue_read),
-    .write (issue_write),
-    .addr  (port_addr),
-    .wdata (buffer_entry),
-    .rdata (entry)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .read    (issue_read),
+    .write   (issue_write),
+    .addr    (port_addr),
+    .wdata   (buffer_entry),
+    .rdata   (entry)
   );
 
   always_ff @(posedge clk) begin

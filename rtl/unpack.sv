@@ -71,7 +71,6 @@ module unpack
   logic [16:0]         count_hot;
   logic [WINDOW_W-1:0] window;
   logic                tail_valid;
-  logic [STREAM_W-1:0] tail_stream;
 
   logic                align_valid;
   place_t              align_place;
@@ -180,12 +179,9 @@ module unpack
     end
   end
 
-  always_ff @(posedge clk) begin
-    tail_stream <= command.stream;
-  end
-
+  // Take the stream from align_place, which loads in every cycle that sets tail_valid
   assign tail.valid  = tail_valid;
-  assign tail.stream = tail_stream;
+  assign tail.stream = align_place.stream;
   assign tail.bits   = residue;
 
   // Register the aligned window
@@ -197,7 +193,21 @@ module unpack
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the aligned window. This stage and the two after it hold while their valid bit is low,
+  // which no port sees, because compact reads every pixel field only with pixel_valid.
+  logic align_load;
+  logic align_clk;
+
+  assign align_load = command.valid;
+
+  gvrx_clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (align_load),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
     align_place  <= place_in;
     align_layout <= layout_in;
     aligned      <= window[ALIGNED_W-1:0];
@@ -220,7 +230,20 @@ module unpack
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the lane fields
+  logic field_load;
+  logic field_clk;
+
+  assign field_load = align_valid;
+
+  gvrx_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     field_place    <= align_place;
     field_packed10 <= align_layout.packed10;
     field_packed12 <= align_layout.packed12;
@@ -257,7 +280,20 @@ module unpack
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the expanded pixels
+  logic expand_load;
+  logic expand_clk;
+
+  assign expand_load = field_valid;
+
+  gvrx_clock_gate u_expand_gate (
+    .clk         (clk),
+    .enable      (expand_load),
+    .test_enable (scan_en),
+    .gated_clk   (expand_clk)
+  );
+
+  always_ff @(posedge expand_clk) begin
     expand_place <= field_place;
     value        <= value_next;
   end
