@@ -70,14 +70,16 @@ puts "Disconnected [llength $gate_pins] clock gate pins and moved $gated_pins ga
 # Leaf clusters of up to 40 sinks, with no diameter bound, leave one tree level fewer than the builder's default of
 # 20. r10's leaves of 60 put 196 clock pins over sign-off's 60 ps slew at TT, and leaves of 30 added a level. A
 # diameter bound of 60 um had put a branch buffer in one line-buffer channel driving nine leaves in the next (326 ps
-# of slew), so long nets are split after the tree instead (below).
+# of slew), so long nets are split after the tree instead (below). The builder takes its root buffer for the root
+# and for the buffers above the leaves. As BUFx12 in r16, the root took 44 ps to drive the first level, and a
+# BUFx16f above a row of gates 49 ps, on the latest path of 368 ps.
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set domain_names {}
 foreach net $domain_nets {
   lappend domain_names [$net getName]
 }
 set cells_before [llength [$block getInsts]]
-clock_tree_synthesis -clk_nets $domain_names -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $domain_names -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size $leaf_cluster_size -dont_use_dummy_load
 puts "Tree buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
@@ -388,6 +390,34 @@ proc report_tree {} {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/gvrx_flow.sdc
+
+# Step each leaf buffer down while its output slew at SS stays under leaf_slew
+# The leaf buffers carry most of the tree's own power, and the builder makes every one a BUFx16f.
+set leaf_steps {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc output_slew {inst} {
+  set vertex [lindex [[sta::find_pin [$inst getName]/Y] vertices] 0]
+  return [expr {max([$vertex slew_scenes_string rise [sta::scenes] max 0 4], \
+    [$vertex slew_scenes_string fall [sta::scenes] max 0 4])}]
+}
+set stepped {}
+foreach inst [$block getInsts] {
+  set step [lsearch -exact $leaf_steps [[$inst getMaster] getName]]
+  if {[string match clkbuf_leaf_* [$inst getName]] && $step > 0} {
+    lappend stepped [list $inst [$inst getMaster]]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_steps [expr {$step - 1}]]]
+  }
+}
+estimate_parasitics -placement
+set kept 0
+foreach entry $stepped {
+  lassign $entry inst master
+  if {[output_slew $inst] > $leaf_slew} {
+    $inst swapMaster $master
+    incr kept
+  }
+}
+estimate_parasitics -placement
+puts "Leaf buffers stepped down: [expr {[llength $stepped] - $kept}] of [llength $stepped]"
 
 # Free the hold cells, which the platform bars with every *xp* cell
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

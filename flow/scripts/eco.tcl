@@ -74,8 +74,24 @@ set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts [format "Worst setup slack %.1f ps at slow, hold slack %.1f ps at fast, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slew_violations $capacitance_violations]
+# Count the gated nets that the first round must split
+set gate_span_limit [ord::microns_to_dbu 50.0]
+if {$eco_stage ne "eco"} {
+  set gate_span_limit [ord::microns_to_dbu 1e6]
+}
+set long_gated_nets 0
+foreach gate [clock_gates] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net ne "NULL" && [llength [gate_loads $gate]] >= 8} {
+    set box [$gated_net getTermBBox]
+    if {[$box dx] + [$box dy] > $gate_span_limit} {
+      incr long_gated_nets
+    }
+  }
+}
+puts "Gated nets over the span limit: $long_gated_nets"
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $slew_violations == 0 && $capacitance_violations == 0 &&
-    [dict size $violating_nets] == 0} {
+    [dict size $violating_nets] == 0 && $long_gated_nets == 0} {
   puts "No repair needed"
   finish_stage $eco_stage 0
   exit
@@ -102,10 +118,6 @@ if {$slew_violations > 0 || $capacitance_violations > 0} {
 # 60 ps. The far half of such a net gets a copy of its gate, on the same clock, enable and test enable, at the middle
 # of that half. Only the first round splits, because its own hold repair comes before the split nets are routed,
 # and the second round must leave the clocks as routed to repair hold on them.
-set gate_span_limit [ord::microns_to_dbu 50.0]
-if {$eco_stage ne "eco"} {
-  set gate_span_limit [ord::microns_to_dbu 1e6]
-}
 set gate_splits 0
 set split_nets {}
 foreach gate [clock_gates] {

@@ -44,8 +44,11 @@ set channel_max_density 60
 set tap_distance 25
 
 # Clock tree
-set trunk_repeat_distance 160.0
+# The 147 um core trunk of r16 reached the root with 145 ps of slew, so it is repeated from 100 um. A leaf buffer is
+# a BUFx12 where its output slew at SS stays under leaf_slew (in ps).
+set trunk_repeat_distance 100.0
 set leaf_cluster_size 40
+set leaf_slew 45
 
 # Clock gates
 # A gate stands in place of a leaf buffer, so its clock edge comes one leaf stage before its registers' edge.
