@@ -23,12 +23,21 @@ namespace eval handoff {
 proc handoff::record {command real arguments} {
   variable calls
   set caller [info frame -2]
-  if {[dict get $caller type] eq "source" && [string match *.sdc [dict get $caller file]]
-      && [regexp {^\s*(\S+)} [dict get $caller cmd] -> first] && $first eq $command} {
+  set sourced [expr {[dict get $caller type] eq "source" && [string match *.sdc [dict get $caller file]]
+    && [regexp {^\s*(\S+)} [dict get $caller cmd] -> first] && $first eq $command}]
+  if {$sourced} {
     lappend calls [list $command [dict get $caller file] [dict get $caller line] $arguments]
   }
   # Keep this frame's command a proper list, because the timer reads its callers' frames as lists.
-  uplevel 1 [linsert $arguments 0 $real]
+  set result [uplevel 1 [linsert $arguments 0 $real]]
+
+  # Open the clock gates as soon as the mode holds scan_en at 1
+  # The port delays of the mode's files count from the register nearest the mean clock arrival. With the gates'
+  # SE pins held, the gated registers have no clock, drop out of that mean and move it to another register.
+  if {$sourced && $command eq "set_case_analysis"} {
+    open_clock_gates
+  }
+  return $result
 }
 
 proc handoff::wrap {command} {
@@ -59,6 +68,9 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 sta::set_analysis_type_cmd on_chip_variation
+
+# Put scan_en back on its port, so that the timer's reading below matches the read-back's
+close_clock_gates
 puts "constraints: recorded [llength $handoff::calls] commands from constraints/gvrx_$mode.sdc"
 
 # Keep the timer's reading of them and their slacks for the readback

@@ -63,7 +63,18 @@ proc open_clock_gates {} {
   }
   unset_case_analysis $port
   set_case_analysis 1 $held
+  set ::scan_en_held $held
   puts "session: scan_en held at 1 on [llength $held] pins, $freed clock gate SE pins left free"
+}
+
+# Hold scan_en at 1 on its port again, as the mode's constraints do
+proc close_clock_gates {} {
+  if {![info exists ::scan_en_held]} {
+    return
+  }
+  unset_case_analysis $::scan_en_held
+  unset ::scan_en_held
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Worst slack of every path, of the paths from the inputs and to the outputs, and of each port group's paths, in ps
