@@ -722,9 +722,118 @@ release 1.2 RTL, are listed below. A group marked (xN) is N groups of that width
      - 0.000
 
 Together these are 98 gates over about 5,150 registers: 943 on ``rx_clk`` and about 4,200 on ``core_clk``, of the
-11,020 in the design. The groups left free by the rule are listed in the group tables with their rates. The rx data
-path (``rx_align``'s previous beat, the frame checksum) loads on 0.90 of ``rx_clk`` edges in the workload and stays
-free, and so do the divider's operands, which reload in every idle cycle.
+11,020 in the design.
+
+Data-path stages
+----------------
+
+The stages of the core data path had no load enable at all, because they loaded on every edge and their value was
+read only with their valid bit. Since they hold on four edges in ten of the workload, each stage now loads only on
+the edge that its valid bit marks, through a gate of its own. The enable is always a register, so that the gate's
+clock pin can come one leaf stage early. Where the valid bit itself was a deep cone, the enable is the register that
+carries the same decision one cycle later into the stage (``stage_moved`` in ``dma_out``, ``read_landed`` in the
+payload FIFO, ``accumulator_live`` in ``compact``). These stages hold a stale value while their valid bit is low,
+which no port sees, because every reader qualifies them with that bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 7 9 32 12
+
+   * - Unit
+     - Group
+     - Bits
+     - Clock
+     - Enable
+     - Load rate
+   * - ``unpack``
+     - ``aligned``, ``align_place``, ``align_layout``
+     - 166
+     - ``core_clk``
+     - ``command.valid``
+     - 0.608
+   * - ``unpack``
+     - ``field``, ``field_place`` and the layout bits
+     - 207
+     - ``core_clk``
+     - ``align_valid``
+     - 0.608
+   * - ``unpack``
+     - ``value``, ``expand_place``
+     - 220
+     - ``core_clk``
+     - ``field_valid``
+     - 0.608
+   * - ``compact``
+     - ``split_second``, ``split_rest``
+     - 384
+     - ``core_clk``
+     - ``pixel_valid && pixel_beat``
+     - 0.599
+   * - ``compact``
+     - ``accumulator``
+     - 192
+     - ``core_clk``
+     - ``accumulator_live``, the registered ``pixel_valid || split_restore || restore_wait``, set in reset
+     - 0.622
+   * - ``core_fetch``
+     - ``beat_cmd`` (all but five fields)
+     - 155
+     - ``core_clk``
+     - ``tag3_valid | !running``
+     - 0.668
+   * - ``dma_out``
+     - ``stage_beat[0]``, ``credit_stream``, ``credit_count``
+     - 62
+     - ``core_clk``
+     - ``stage_moved[0]``, ``issue`` one cycle later
+     - 0.497
+   * - ``dma_out``
+     - ``stage_beat[1]``, ``stage_beat[2]``
+     - 53 each
+     - ``core_clk``
+     - ``stage_moved[1]``, ``stage_moved[2]``
+     - 0.497
+   * - ``dma_out``
+     - ``written`` (x16, one per stream pair)
+     - 32
+     - ``core_clk``
+     - ``mark_pair[i]``, a set or clear in the pair one cycle earlier
+     - 0.000 to 0.110
+   * - ``payload_fifo``
+     - ``low_half``, ``high_half``
+     - 276
+     - ``core_clk``
+     - ``read_landed``, ``read_issue`` one cycle later
+     - 0.628
+   * - ``gvrx_context_ram``
+     - ``rdata``
+     - 184
+     - ``core_clk``
+     - ``capture_q``
+     - 0.009
+   * - ``place_divider``
+     - ``product``
+     - 38
+     - ``core_clk``
+     - ``phase == TRIPLE | phase == MULTIPLY``
+     - 0.000
+
+These 28 gates add about 2,500 registers. Three changes of behaviour inside the units come with them, none of which
+reaches a port:
+
+* ``dma_out`` applies each cycle's final-write marks and read clears to ``written`` one cycle late, so that each
+  pair's enable is a register. The one reader, ``cur_flags``, reads the group with the marks still on their way
+  applied.
+* ``unpack`` takes the tail's stream from ``align_place``, which loads on every edge that sets the tail valid, in
+  place of a register of its own that synthesis had merged with it.
+* The divider clears its product when it enters ``TRIPLE`` instead of in every idle cycle, since nothing reads the
+  product between ``SCALE`` and the next ``MULTIPLY``.
+
+The groups left free by the rule are listed in the group tables with their rates. The rx data path (``rx_align``'s
+previous beat, the frame checksum) loads on 0.90 of ``rx_clk`` edges in the workload and stays free. So do
+``compact``'s ``split_first``, which is ORed into the current word on every edge and must load zeros between beats,
+the ``dma_out`` output register (0.951) and request (0.929 under its widest shallow enable), and the divider's
+operands, whose only useful enable carries the tracker's 24-bit ID compares.
 
 Constraints
 ===========
