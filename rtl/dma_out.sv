@@ -177,7 +177,7 @@ module dma_out
   logic [2:0]          stage_valid;
   logic [2:0]          stage_moved;
   logic [2:0]          stage_clk;
-  beat_t               stage_beat [3];
+  beat_t [2:0]         stage_beat;
   logic [191:0]        arrival_data;
 
   beat_t [QUEUE-1:0]   queue_beat;
