@@ -109,6 +109,15 @@ foreach inst [$block getInsts] {
 # The slew margin covers sign-off's 5% derates.
 remove_fillers
 global_route -start_incremental
+
+# Keep the controllers' own nets out of the repairs
+# repair_design stops (RSZ-3006) on a net whose loads are the controllers' cells, which the tree stage made
+# dont_touch, as it did in r17 on u_rx_occ.fast_enable.
+foreach net [$block getNets] {
+  if {[string match u_core_occ.* [$net getName]] || [string match u_rx_occ.* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 if {$slew_violations > 0 || $capacitance_violations > 0} {
   repair_design -slew_margin 10
 }
