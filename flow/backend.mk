@@ -7,9 +7,11 @@ INPUTS_route = $(FLOW_DIR)/cts.odb flow/scripts/route.tcl $(SESSION)
 INPUTS_eco   = $(FLOW_DIR)/route.odb flow/scripts/eco.tcl $(SESSION)
 INPUTS_eco_route = $(FLOW_DIR)/eco.odb flow/scripts/eco_route.tcl $(SESSION)
 INPUTS_eco2  = $(FLOW_DIR)/eco_route.odb flow/scripts/eco.tcl $(SESSION)
-INPUTS_final = $(FLOW_DIR)/eco2.odb flow/scripts/final.tcl $(SESSION)
+INPUTS_eco3  = $(FLOW_DIR)/eco2.odb flow/scripts/eco.tcl $(SESSION)
+INPUTS_feed  = $(FLOW_DIR)/eco3.odb flow/scripts/clock_feed.tcl $(SESSION)
+INPUTS_final = $(FLOW_DIR)/feed.odb flow/scripts/final.tcl $(SESSION)
 
-BACKEND_STAGES = cts route eco eco_route eco2 final
+BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed final
 
 .PHONY: $(BACKEND_STAGES)
 cts:   $(FLOW_DIR)/cts.odb
@@ -17,6 +19,8 @@ route: $(FLOW_DIR)/route.odb
 eco:   $(FLOW_DIR)/eco.odb
 eco_route: $(FLOW_DIR)/eco_route.odb
 eco2: $(FLOW_DIR)/eco2.odb
+eco3: $(FLOW_DIR)/eco3.odb
+feed: $(FLOW_DIR)/feed.odb
 final: $(FLOW_DIR)/final.gds
 
 # Order the hashing after the stage that makes each input
@@ -25,7 +29,9 @@ $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/eco.inputs:   $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_route.inputs: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco2.inputs: $(FLOW_DIR)/eco_route.odb
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco2.odb
+$(FLOW_DIR)/eco3.inputs: $(FLOW_DIR)/eco2.odb
+$(FLOW_DIR)/feed.inputs: $(FLOW_DIR)/eco3.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/feed.odb
 
 # Run each stage
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
@@ -53,6 +59,19 @@ $(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.inputs
 	@echo "Running second timing ECO"
 	FLOW_DIR=$(FLOW_DIR) ECO_EXTRACT=1 ECO_INPUT=eco_route ECO_STAGE=eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco2_extract.log | grep "^Wrote"
 	FLOW_DIR=$(FLOW_DIR) ECO_INPUT=eco_route ECO_STAGE=eco2 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco2.log | grep -A20 "slack \|^stage "
+
+# Repair a third time, setup first, on the parasitics of the second round
+# In r17 the second round's hold repair put a 114 ps hold buffer into the enable cone of u_core_fetch.u_capture_gate,
+# whose gating check then missed setup at SS by 3.2 ps.
+$(FLOW_DIR)/eco3.odb: $(FLOW_DIR)/eco3.inputs
+	@echo "Running third timing ECO"
+	FLOW_DIR=$(FLOW_DIR) ECO_EXTRACT=1 ECO_INPUT=eco2 ECO_STAGE=eco3 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco3_extract.log | grep "^Wrote"
+	FLOW_DIR=$(FLOW_DIR) ECO_INPUT=eco2 ECO_STAGE=eco3 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco3.log | grep -A20 "slack \|^stage "
+
+# Repeat a long clock feed from its port buffer to its controller
+$(FLOW_DIR)/feed.odb: $(FLOW_DIR)/feed.inputs
+	@echo "Running clock feed repair"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/clock_feed.tcl 2>&1 | tee $(FLOW_DIR)/feed.log | grep "^Feed\|^stage "
 
 # Write the final database, GDS, netlist, SPEF and LEF
 # The timing views are written by make handoff, which times the ports against the clock pins.
