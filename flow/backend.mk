@@ -9,9 +9,10 @@ INPUTS_eco_route = $(FLOW_DIR)/eco.odb flow/scripts/eco_route.tcl $(SESSION)
 INPUTS_eco2  = $(FLOW_DIR)/eco_route.odb flow/scripts/eco.tcl $(SESSION)
 INPUTS_eco3  = $(FLOW_DIR)/eco2.odb flow/scripts/eco.tcl $(SESSION)
 INPUTS_feed  = $(FLOW_DIR)/eco3.odb flow/scripts/clock_feed.tcl $(SESSION)
-INPUTS_final = $(FLOW_DIR)/feed.odb flow/scripts/final.tcl $(SESSION)
+INPUTS_eco4  = $(FLOW_DIR)/feed.odb flow/scripts/eco.tcl $(SESSION)
+INPUTS_final = $(FLOW_DIR)/eco4.odb flow/scripts/final.tcl $(SESSION)
 
-BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed final
+BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed eco4 final
 
 .PHONY: $(BACKEND_STAGES)
 cts:   $(FLOW_DIR)/cts.odb
@@ -21,6 +22,7 @@ eco_route: $(FLOW_DIR)/eco_route.odb
 eco2: $(FLOW_DIR)/eco2.odb
 eco3: $(FLOW_DIR)/eco3.odb
 feed: $(FLOW_DIR)/feed.odb
+eco4: $(FLOW_DIR)/eco4.odb
 final: $(FLOW_DIR)/final.gds
 
 # Order the hashing after the stage that makes each input
@@ -31,7 +33,8 @@ $(FLOW_DIR)/eco_route.inputs: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco2.inputs: $(FLOW_DIR)/eco_route.odb
 $(FLOW_DIR)/eco3.inputs: $(FLOW_DIR)/eco2.odb
 $(FLOW_DIR)/feed.inputs: $(FLOW_DIR)/eco3.odb
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/feed.odb
+$(FLOW_DIR)/eco4.inputs: $(FLOW_DIR)/feed.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco4.odb
 
 # Run each stage
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
@@ -72,6 +75,13 @@ $(FLOW_DIR)/eco3.odb: $(FLOW_DIR)/eco3.inputs
 $(FLOW_DIR)/feed.odb: $(FLOW_DIR)/feed.inputs
 	@echo "Running clock feed repair"
 	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/clock_feed.tcl 2>&1 | tee $(FLOW_DIR)/feed.log | grep "^Feed\|^stage "
+
+# Repair hold once more after the feed stage
+# In r17 the gates that the feed stage moved left 1.3 ps of hold at FF, under the 6 ps kept for flat timing.
+$(FLOW_DIR)/eco4.odb: $(FLOW_DIR)/eco4.inputs
+	@echo "Running fourth timing ECO"
+	FLOW_DIR=$(FLOW_DIR) ECO_EXTRACT=1 ECO_INPUT=feed ECO_STAGE=eco4 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco4_extract.log | grep "^Wrote"
+	FLOW_DIR=$(FLOW_DIR) ECO_INPUT=feed ECO_STAGE=eco4 $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco4.log | grep -A20 "slack \|^stage "
 
 # Write the final database, GDS, netlist, SPEF and LEF
 # The timing views are written by make handoff, which times the ports against the clock pins.
