@@ -173,15 +173,16 @@ and the budgets. Its findings are numbered PR.
      - At placement every gate's clock pin is timed 50 ps early, setup repair works on that basis with a 30 ps margin,
        and an enable under 30 ps is taken from one stage earlier or its group stays free. Deep enables were left
        free from the start (five ``dma_out`` groups).
-     - ``gating_placed.rpt`` of each flow run (r15, whose placement r16 keeps: 204 gates, worst 28.7 ps, one under the margin), sign-off's gating slack in every mode at SS and FF
-       (r16: passed in every mode at SS, TT and FF)
+     - ``gating_placed.rpt`` of each flow run (r15, whose placement r16 keeps: 204 gates, worst 28.7 ps, one under the
+       margin; r17: 286 gates, worst 31.3 ps, none under it), sign-off's gating slack in every mode at SS and FF
+       (r16: passed in every mode at SS, TT and FF; r17: see its run record)
    * - PR-2
      - The core data path loads on about 0.68 of edges, not 0.34, and the rx data path on 0.97. A 256-bit rx group
        gated by size alone saves about 3% of its clock power, while its gates clock on every edge.
      - minor
      - The load rates are measured, and a group is gated only where its idle fraction times its width exceeds its
        gates' own clock load, three registers a gate and one gate for each 40 registers.
-     - ``make load_rates`` (group tables in ``scripts/load_groups/``), runs r14 and r16 (power by group, domain
+     - ``make load_rates`` (group tables in ``scripts/load_groups/``), runs r14, r16 and r17 (power by group, domain
        and unit before and after)
    * - PR-3
      - The write-data registers of a line-buffer macro qualify as a gated group. Sharing the gated leaf, the macro
@@ -192,3 +193,10 @@ and the budgets. Its findings are numbered PR.
        ``scripts/check_design.py`` fails on a gate that drives one of them or a macro clock pin.
      - The locked testbench on the RTL and on both netlists (sign-off's ``bench`` and ``gatesim``), the
        ``gated_macro_input`` fault, hold at FF and the hold buffers by class in r16
+
+The data-path stages gated in the second round of release 2.0 (*GVRX specification*, Data-path stages) add one
+weakness of verification. ``dma_out`` applies its final-write marks and read clears one cycle late, and the reader
+of ``written`` corrects for a clear still on its way. The locked testbench passes with that correction removed, so
+only a scratch comparison against the old scoreboard, made outside the project over the twelve runs (209,543 cycles,
+no difference), covers it. A later functional change should add a case in which a group is read back in the cycle
+after its clear.

@@ -243,8 +243,8 @@ budget, and note that it is an estimate while the memories have only their typic
 Clock gates
 -----------
 
-Since release 2.0, 98 register groups are clocked through clock gates (``ICGx*DC`` cells after sizing, 226 in
-the layout after cloning and splitting). Their test enable is ``scan_en``, so every gate is open in shift, and in
+Since release 2.0, 126 register groups, about 7,650 of the 11,069 registers, are clocked through clock gates
+(``ICGx*DC`` cells after sizing, 310 in the layout after cloning and splitting). Their test enable is ``scan_en``, so every gate is open in shift, and in
 capture the functional enables act on the two at-speed pulses. Your test program needs no change. Each gate's enable
 is timed against the gate's own clock pin, which is one leaf stage earlier than its registers' clock. At placement
 every enable was timed with that pin 50 ps early and had to keep 30 ps of slack. Sign-off's clock-gating checks are
@@ -355,6 +355,12 @@ from each output delay, so that each delay counts from the domain clock's edge a
 controller's own delay from the pin. The arrival differs by 70 to 90 ps between SS and FF, so use each file only at
 its own corner.
 
+In shift, OpenSTA with the kit's Liberty gives both scan clocks no delay from the ``scan_clk`` pin to the controller
+output, where sign-off counts 62.6 to 91.5 ps at SS. Shift hold agrees with sign-off, but shift setup from a
+``core_clk`` chain to ``scan_out`` reads 5.4 ps (SS) to 6.8 ps (FF) apart from sign-off's figure in the read-back of
+release 2.0 (r16's views). That path keeps more than 5 ns of slack at the 10 ns shift period, so the difference
+matters only if you shift much faster.
+
 The mean register arrival, measured from the block's clock pin, is given under Measured figures. If your tree
 delivers the clock to the block pin that much earlier than to your own registers, the specification's budgets apply
 as written between your registers and the block's port registers.
@@ -390,7 +396,7 @@ The chains are ordered by clock leaf after the clock tree is built, so consecuti
 Measured figures
 ================
 
-All figures below are for release 2.0, from run r16 on its final layout. Timing, clock arrival, IR drop and power come
+All figures below are for release 2.0, from run r17 on its final layout. Timing, clock arrival, IR drop and power come
 from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
 ``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture pulses from
 ``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS and FF. Release 1.2's figures (run
@@ -406,57 +412,57 @@ r13) are in its own commit, 132cb42.
      - Run
    * - Setup slack, SS, ``func`` and ``capture``
      - 0 ps
-     - +8.6 ps
-     - r16
+     - +8.0 ps
+     - r17
    * - Setup slack, SS, ``shift``
      - 0 ps
      - +717.7 ps
-     - r16
+     - r17
    * - Hold slack, FF, every mode
      - 0 ps
-     - +7.9 ps
-     - r16
+     - +9.0 ps
+     - r17
    * - ``core_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 297.8 to 368.4 ps at SS (over the limit), 205.8 to 263.4 ps at FF
-     - r16
+     - 318.0 to 409.7 ps at SS (over the limit), 219.1 to 310.1 ps at FF
+     - r17
    * - ``rx_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 195.4 to 237.4 ps at SS, 124.6 to 162.4 ps at FF
-     - r16
+     - 188.5 to 248.9 ps at SS, 124.8 to 180.9 ps at FF
+     - r17
    * - Skew, ``core_clk`` and ``rx_clk``
      - 80 ps
-     - 70.6 and 42.0 ps at SS, 57.6 and 37.8 ps at FF
-     - r16
-   * - Clock slew at the register, gate and macro clock pins, TT
+     - 91.7 (over the limit) and 60.4 ps at SS, 91.0 (over) and 56.1 ps at FF
+     - r17
+   * - Clock slew at the register clock pins, TT
      - 60 ps
-     - 49.5 ps
-     - r16
+     - 59.9 ps (inside the tree, at branch buffer and gate clock pins, up to 152.6 ps at FF in shift)
+     - r17
    * - Mean clock arrival at the registers, ``core_clk`` and ``rx_clk``, ``func``
      -
-     - 304.9 and 198.1 ps at SS, 215.7 and 132.3 ps at FF
-     - r16
+     - 326.0 and 201.0 ps at SS, 232.9 and 140.7 ps at FF
+     - r17
    * - ``scan_en`` to every SE pin, clock gates included, SS
      - 1,777.78 ps
-     - 977.0 ps slack
-     - r16
+     - 879.8 ps slack
+     - r17
    * - First capture pulse after the ``scan_en`` fall, SS
      -
-     - 3.18 to 4.08 ``core_clk`` and 3.36 to 4.06 ``rx_clk`` periods, two pulses in each of 16 captures per controller
-     - r16
+     - 3.20 to 4.10 ``core_clk`` and 3.06 to 4.02 ``rx_clk`` periods, two pulses in each of 16 captures per controller
+     - r17
    * - Scan chains
      - 32, within 10%
-     - 25 on ``core_clk`` (341 to 342 flops), 7 on ``rx_clk`` (349 to 350)
-     - r16
+     - 25 on ``core_clk`` (343 to 344 flops), 7 on ``rx_clk`` (349 to 350)
+     - r17
    * - Static IR drop
      - 3% per rail
-     - 2.22% on VDD and 1.98% on VSS (15.5 and 13.8 mV) at a FIFO macro (estimate)
-     - r16
+     - 2.21% on the worse rail (15.4 mV) (estimate)
+     - r17
    * - Power on the sustained workload, TT
      - 95.2 mW (goal)
-     - 106.38 mW, of which 81.9 mW in the memories by their Liberty and specified power (estimate)
-     - r16
+     - 103.72 mW, of which 81.9 mW in the memories by their Liberty and specified power (estimate)
+     - r17
    * - Utilization (cells, taps and macros over the core)
      - 54%
-     - 50.8%
-     - r16
+     - 51.1%
+     - r17

@@ -818,7 +818,7 @@ which no port sees, because every reader qualifies them with that bit.
      - ``phase == TRIPLE | phase == MULTIPLY``
      - 0.000
 
-These 28 gates add about 2,500 registers. Three changes of behaviour inside the units come with them, none of which
+These 28 gates add about 2,500 registers, so that 126 gates clock about 7,650 of the 11,069 registers. Three changes of behaviour inside the units come with them, none of which
 reaches a port:
 
 * ``dma_out`` applies each cycle's final-write marks and read clears to ``written`` one cycle late, so that each

@@ -178,3 +178,23 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0 (sign-off)
      - 8,762
      - 50.8%
+   * - r17
+     - Release 2.0 from an empty build: data-path gates, tree sizing, four ECO rounds and a feed stage, GDS, sign-off (power goal, mutants and a fault listed), views
+     - +8.0
+     - +971.7
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,837
+     - 51.1%
+   * - r18
+     - r17's placement with no trunk repeater and double-width trunk and branch nets, stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - 

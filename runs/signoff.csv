@@ -1,19 +1,19 @@
 name,figure,value
 gvrx,bench_cycles,13342
 gvrx,bench_pixels_per_cycle,15.37
-gvrx,cell_area_um2,8761.56
+gvrx,cell_area_um2,8837.17
 gvrx,core_area_um2,30338.1
 gvrx,die_area_um2,31903.4
 gvrx,excepted_endpoints,364
 gvrx,exceptions,16
-gvrx,hold_slack_ns,0.00794
+gvrx,hold_slack_ns,0.009031
 gvrx,max_delays_ns,0.88889
 gvrx,period_ns,0.88889
-gvrx,power_mw,106.375
-gvrx,setup_slack_ns,0.00864
-gvrx,synth_cells,56573
-gvrx,timed_endpoints,70618
-gvrx,wire_length_um,431504
+gvrx,power_mw,103.719
+gvrx,setup_slack_ns,0.007987
+gvrx,synth_cells,56820
+gvrx,timed_endpoints,71164
+gvrx,wire_length_um,438820
 gvrx_eco1,bench_cycles,13342
 gvrx_eco1,bench_pixels_per_cycle,15.37
 gvrx_eco1,cell_area_um2,9429.57

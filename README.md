@@ -8,9 +8,9 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX release 2.0 layout, 220 x 138 um core](runs/r16_final.png)
+![GVRX release 2.0 layout, 220 x 138 um core](runs/r17_final.png)
 
-Release 2.0's layout from run r16: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
+Release 2.0's layout from run r17: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
 purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey, clock
 gates as yellow squares.
 
@@ -20,82 +20,94 @@ Release 2.0 gates the clocks of the register groups that hold their value on mos
 Release 1.2 drew 112.0 mW on the sustained workload at TT. A breakdown of that figure (run r14,
 `runs/r14_power_baseline.rst`) put 79.9 mW in the memories (their clock pins, which the kit's Liberty charges on
 every edge, and their specified power), 12.8 mW in register clock pins and 8.2 mW in the clock tree. By the gating
-rules (*GVRX specification*, Clock gating), 98 groups of 5,144 registers are now clocked through `gvrx_clock_gate`,
-chosen by their load rate in the workload, and lose their enable multiplexers, which takes 9,064 cells out of
-synthesis. The function at every port, the testbench, the outline, pins, macro placement, power grid and 32 chains
-are release 1.2's. ECO 1's check of stream settings, built as a patch in release 1.2, is now part of `rtl/`, the
-model and the cases.
+rules (*GVRX specification*, Clock gating), 98 groups of 5,144 registers are clocked through `gvrx_clock_gate`,
+chosen by their load rate in the workload, and lose their enable multiplexers. A second round gates 28 data-path
+stages of about 2,500 registers that used to load on every edge (*GVRX specification*, Data-path stages), so that 126
+gates clock about 7,650 of the 11,069 registers. The function at every port, the testbench, the outline, pins, macro
+placement, power grid and 32 chains are release 1.2's. ECO 1's check of stream settings, built as a patch in release
+1.2, is now part of `rtl/`, the model and the cases.
 
 The flow clones each gate per cluster of up to 32 registers and sizes it, repairs and reports every enable with the
 gate's clock pin timed one leaf stage early, builds the tree over every register and then puts each gate in place of
-the leaf buffer that held most of its registers, and splits long gated nets in the ECO. Release 2.0 is commit
-cafa46d, built by run r16 (`runs/r16_gating_release.rst`) from run r15's routed database, which the same scripts
-built from synthesis at 5a40911 (`runs/r15_gating_first.rst`). It has not yet been built in one run from an empty
-`build/`.
+the leaf buffer that held most of its registers. Leaf buffers are stepped down to BUFx12 where their slew allows.
+Four ECO rounds repair slew, setup and hold on the routed design, the first of them splitting long gated nets, and a
+feed stage before the fourth repeats a long clock feed to a controller and moves gates that stand far off their
+registers.
 
-**Release 2.0 is not signed off.** Run r16 (`runs/r16_gating_release.rst`) ended in SIGNOFF FAIL with 26 groups
-passed: the power goal failed at 106.38 mW against 95.2 mW, and the mutant score (23 of 30 against 26) stayed open.
-Both now stand in `signoff/pending` with their figures and causes. Setup (+8.6 ps at SS), hold (+7.9 ps at FF, above
-the 6 ps kept for flat timing), the clock-gating checks, slew, clock slew, DRC, LVS, routing, equivalence and the gate
-simulations passed in every mode and corner. Of the own checks, `scripts/clock_report.tcl` fails: the latest
-`core_clk` register is reached at 368.4 ps at SS in `func` and `capture`, over the 350 ps limit (listed), behind a gate
-copy that takes 33.6 ps where a leaf buffer took about 25. `make handoff` wrote and read back every view, but its read-back of shift hold differs from sign-off's by up to
-0.46 ps (listed). Every other own check passed. Power fell by only 5.65 mW (5.0%),
-because 79.9 mW of release 1.2's 112.0 mW sit in the memories, which the gating rules leave alone (r14).
+Release 2.0 is commit e6a320a, built by run r17 (`runs/r17_datapath_gating.rst`) from an empty `build/` with `make
+signoff RUN=r17 SIGNOFF_ARGS=--record`. Synthesis through the second ECO round ran at eight threads. Four fixes of
+the flow's own scripts came during the run (a packed array for synthesis, the controllers' nets kept out of the ECO's
+repair, a third ECO round with a feed stage, and a fourth round), and each time `make` went on from the stage that
+had changed. `make signoff` itself ended in failure, on the first sign-off's verdict and the clock report. The third round ran at six threads, the feed stage and final views at twelve and the fourth round at
+eight, in a copy of the build whose outputs were copied back, and sign-off ran at twelve. So release 2.0 has been
+built from an empty `build/`, but not in one uninterrupted run at one thread count. The commits after e6a320a change
+records and documents only.
 
-Power on the sustained workload at TT, by `make power_breakdown`, which agrees with sign-off to 0.000% on both builds:
+**Release 2.0 is not signed off.** Run r17's sign-off ended in SIGNOFF OPEN with 26 groups passed, once the `far_clock_pin` fault was listed (the first sign-off of the same views read `signoff/pending` before that row was written and ended in SIGNOFF FAIL for it). Setup (+8.0 ps at
+SS), hold (+9.0 ps at FF, above the 6 ps kept for flat timing), the clock-gating checks, slew, clock slew at TT, DRC,
+LVS, routing, equivalence and the gate simulations passed in every mode and corner. Power came to 103.72 mW on the
+workload against the 95.2 mW goal, after three attempts (listed): the plan's gating rules (106.38 mW in r16), the
+data-path stages and smaller leaf buffers (r17). 79.9 mW of it sit in the memories, 48.9 mW on their clock pins,
+which the plan leaves free, so the goal would need the rest of the block to fall from about 22 mW to about 13 mW. Of
+the own checks, `scripts/clock_report.tcl` fails: the latest `core_clk` sink, a context memory's clock pin, is reached
+at 409.7 ps at SS against 350 ps, and core skew is 91.7 ps against 80 ps (listed, with the `far_clock_pin` fault whose
+clean run is that report). Every other own check passed, and `make handoff` built and read back every view, with shift hold now equal to sign-off's. The mutant score is 25 of 30 against 26 (listed).
 
-| Group | Release 1.2 (r13), mW | Release 2.0 (r16), mW |
-|---|---|---|
-| Memories, clock pins (Liberty) | 48.91 | 48.91 |
-| Memories, specified power | 31.00 | 31.00 |
-| Registers, clock pins | 12.84 | 7.57 |
-| Clock tree buffers and clock nets | 8.17 | 7.40 |
-| Combinational | 6.60 | 6.18 |
-| Registers, data and outputs | 2.24 | 2.50 |
-| Memories, access and leakage | 2.23 | 2.01 |
-| Clock gates | 0 | 0.74 |
-| Trunk buffers and controllers | 0.06 | 0.06 |
-| Total (sign-off's `power_mw`) | 112.03 | 106.38 |
+Power on the sustained workload at TT, by `make power_breakdown`, which agrees with sign-off to 0.000% on each build:
 
+| Group | Release 1.2 (r13), mW | Release 2.0, first round (r16), mW | Release 2.0 (r17), mW |
+|---|---|---|---|
+| Memories, clock pins (Liberty) | 48.91 | 48.91 | 48.91 |
+| Memories, specified power | 31.00 | 31.00 | 31.00 |
+| Registers, clock pins | 12.84 | 7.57 | 5.71 |
+| Clock tree buffers and clock nets | 8.17 | 7.40 | 6.29 |
+| Combinational | 6.60 | 6.18 | 5.79 |
+| Registers, data and outputs | 2.24 | 2.50 | 2.42 |
+| Memories, access and leakage | 2.23 | 2.01 | 2.00 |
+| Clock gates | 0 | 0.74 | 1.53 |
+| Trunk buffers and controllers | 0.06 | 0.06 | 0.08 |
+| Total (sign-off's `power_mw`) | 112.03 | 106.38 | 103.72 |
 ## Targets and results
 
-| Target (specification) | Limit | Release 2.0 (r16) | Release 1.2 (r13) |
+| Target (specification) | Limit | Release 2.0 (r17) | Release 1.2 (r13) |
 |---|---|---|---|
-| Setup, SS, every mode | 0 ps slack | +8.6 ps in `func` and `capture`, +717.7 ps in `shift`, sign-off | +6.7 ps |
-| Hold, SS and FF, every mode | 0 ps slack, 6 ps kept at FF for flat timing | +7.9 ps at FF, sign-off | +9.1 ps |
-| Clock-gating checks, every mode and corner | 0 ps slack | passed in sign-off's slack check; placed enables 28.7 ps at worst with the gate clock 50 ps early (margin about 30 ps) | |
-| Insertion delay per fast clock, every mode | 350 ps | core 368.4 ps (over), rx 237.4 ps at SS; 263.4 and 162.4 ps at FF | core 327.1 ps, rx 231.6 ps at SS |
-| Skew per domain, every mode | 80 ps | core 70.6 ps, rx 42.0 ps at SS; 57.6 and 37.8 ps at FF | core 32.7 ps, rx 23.4 ps at SS |
-| Clock slew at TT (sign-off) | 60 ps | 49.5 ps, no pin over | 56.8 ps |
-| Utilization in a 1.6:1 core | 54% | 50.8% routed | 53.0% |
-| SLVT share | 35% of cells | 6.6% | 5.9% |
+| Setup, SS, every mode | 0 ps slack | +8.0 ps in `func` and `capture`, +717.7 ps in `shift`, sign-off | +6.7 ps |
+| Hold, SS and FF, every mode | 0 ps slack, 6 ps kept at FF for flat timing | +9.0 ps at FF, sign-off | +9.1 ps |
+| Clock-gating checks, every mode and corner | 0 ps slack | passed in sign-off's slack check; placed enables 31.3 ps at worst with the gate clock 50 ps early (margin about 30 ps) | |
+| Insertion delay per fast clock, every mode | 350 ps | core 409.7 ps (over), rx 248.9 ps at SS; 310.1 and 180.9 ps at FF | core 327.1 ps, rx 231.6 ps at SS |
+| Skew per domain, every mode | 80 ps | core 91.7 ps (over), rx 60.4 ps at SS; 91.0 (over) and 56.1 ps at FF | core 32.7 ps, rx 23.4 ps at SS |
+| Clock slew at TT (sign-off) | 60 ps | 59.9 ps, no pin over | 56.8 ps |
+| Utilization in a 1.6:1 core | 54% | 51.1% routed | 53.0% |
+| SLVT share | 35% of cells | 6.9% | 5.9% |
 | Signal layers | M1 to M7 | M2 to M7 | the same |
-| Static IR drop per rail | 3% | 2.22% VDD, 1.98% VSS (estimate, memories at their specified power) | 2.21% and 1.97% |
-| Scan chains | 32, lengths within 10% | 32, 341 to 350 flops; shift simulation passes | 32, 342 to 351 flops |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 977.0 ps of slack, the gates' SE pins included | 1,063.2 ps of slack |
+| Static IR drop per rail | 3% | 2.21% on the worse rail (estimate, memories at their specified power) | 2.21% and 1.97% |
+| Scan chains | 32, lengths within 10% | 32, 343 to 350 flops; shift simulation passes | 32, 342 to 351 flops |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 879.8 ps of slack, the gates' SE pins included | 1,063.2 ps of slack |
 | FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | 10, and 12 |
-| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 (bound 15.57) | 15.37 |
-| Power on the workload at TT (goal) | 95.2 mW | 106.38 mW (open) | 112.03 mW |
-| Cells | about 48,000 planned, corrected to 66,000 | 56,573 synthesized, 59,440 routed | 65,637 and 67,429 |
+| Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 | 15.37 |
+| Power on the workload at TT (goal) | 95.2 mW | 103.72 mW (open) | 112.03 mW |
+| Cells | about 48,000 planned, corrected to 66,000 | 56,820 synthesized, 60,025 routed | 65,637 and 67,429 |
 | Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | the same |
-| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches, no exclusions | 98.9% and 98.7% |
-| Mutants | 26 of 30 | 23 of 30 (open), 19 of 20 in control logic | 24 of 30 (open) |
+| Coverage | 90% lines and branches | 99.2% lines, 98.9% branches, no exclusions | 98.9% and 98.7% |
+| Mutants | 26 of 30 | 25 of 30 (open), 17 of 20 in control logic | 24 of 30 (open) |
 
-Release 2.0's figures are from run r16, release 1.2's from run r13. Timing, IR, power and the goals come from
+Release 2.0's figures are from run r17, release 1.2's from run r13. Timing, IR, power and the goals come from
 `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches a memory
 rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
-estimates. `runs/signoff.csv` holds r16's main figures, written by `signoff run --record`.
+estimates. `runs/signoff.csv` holds r17's main figures, written by `signoff run --record`.
 
-Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r16's layout (ps; in shift
+Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r17's layout (ps; in shift
 from the controller outputs, where the scan clocks are defined):
 
 | Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
 |---|---|---|---|---|---|
-| `func`, `capture` | `core_clk` | 297.8 to 368.4 | 70.6 | 205.8 to 263.4 | 57.6 |
-| `func`, `capture` | `rx_clk` | 195.4 to 237.4 | 42.0 | 124.6 to 162.4 | 37.8 |
-| `shift` | `scan_clk_core` | 220.7 to 291.4 | 70.7 | 153.5 to 211.1 | 57.6 |
-| `shift` | `scan_clk_rx` | 130.5 to 172.5 | 42.0 | 85.3 to 123.1 | 37.8 |
+| `func`, `capture` | `core_clk` | 318.0 to 409.7 | 91.7 | 219.1 to 310.1 | 91.0 |
+| `func`, `capture` | `rx_clk` | 188.5 to 248.9 | 60.4 | 124.8 to 180.9 | 56.1 |
+| `shift` | `scan_clk_core` | 221.5 to 313.3 | 91.8 | 154.3 to 245.3 | 91.0 |
+| `shift` | `scan_clk_rx` | 123.7 to 184.1 | 60.4 | 85.6 to 141.6 | 56.0 |
+
+The latest `core_clk` sink is a context memory's clock pin behind its memory buffer, which hangs on a 61 um branch
+net. Release 1.2's tree reached its latest register at 327.1 ps.
 
 ## Release 1.2
 
@@ -179,7 +191,7 @@ A later RTL change needs a reason from a report, a review or a failing test, rec
 followed r07, from a failing gate simulation: the output valids are held low in reset (`runs/r07_first_signoff.rst`).
 Release 1.2's functional change was built as ECO 1's patch (`runs/r13_eco1.rst`) and is now part of `rtl/`. Release
 2.0's clock gates change the RTL for the reason that run r14 gives (`runs/r14_power_baseline.rst`): register clock
-pins and the clock tree held 21 mW of the workload's 112 mW.
+pins and the clock tree held 21 mW of the workload's 112 mW. Its second round, the data-path stages, follows r16's power by register (`runs/r17_datapath_gating.rst`).
 
 ## Tools
 
