@@ -1,13 +1,13 @@
-=============================================
+===========================================
 r17: release 2.0, data-path gating and tree
-=============================================
+===========================================
 
 r17 is release 2.0's build from an empty ``build/`` at eight threads (``make signoff JOBS=8 RUN=r17
 SIGNOFF_ARGS=--record``). It carries two power attempts on top of r16's gating by the plan's rules, and a change of
 the clock tree aimed at r16's insertion miss.
 
 Changes against r16
-===========
+===================
 
 **Data-path stages (RTL, commit 2f360b6).** r16's power by register showed that most of the register clock power
 left sat in data-path stages with no enable at all, which loaded on every edge although their value is read only
@@ -30,7 +30,7 @@ database with its own parasitics and activity (leaf masters swapped, nothing els
 BUFx12 leaves and 0.34 mW more with BUFx24 in place of the 52 BUFx12 root-type buffers.
 
 First stops
-====================
+===========
 
 Synthesis stopped first, because ``dma_out``'s unpacked ``stage_beat`` array, now written on three gated clocks, was
 taken for a memory (``Cell gvrx.u_dma_out.stage_beat is an unmapped internal cell of type $mem_v2``). It became a
@@ -355,3 +355,4 @@ r16 had 1,603. The 116 on macro inputs (4 in r16) probably follow from the later
 traced further.
 
 The layout picture (``runs/r17_final.png``, from ``scripts/layout_image.py``) marks the 310 gates as yellow squares.
+
