@@ -170,6 +170,15 @@ module core_fetch
     split_bits = {pixels + 5'(!skip), pixels - 5'(skip), bits};
   endfunction
 
+  function automatic logic [5:0] bit_length(input logic [31:0] value);
+    bit_length = 6'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (value[i]) begin
+        bit_length = 6'(i + 1);
+      end
+    end
+  endfunction
+
   function automatic logic [3:0] residue_length(input logic [8:0] marker);
     residue_length = 4'd0;
     for (int i = 1; i < 9; i++) begin
@@ -246,7 +255,8 @@ module core_fetch
   logic signed [6:0]   deficit;
   logic signed [5:0]   free_next;
   logic                near_eol;
-  logic [2:0]          eol_budget;
+  logic [2:0]          eol_budget [2:6];
+  logic [2:0]          window_halves;
   logic                pkt_lazy;
   logic                lazy_next;
 
@@ -402,6 +412,11 @@ module core_fetch
   logic [15:0]         placed_offset;
   logic [3:0]          placed_r;
   logic                placed_overflow;
+  logic                setup_moves;
+  logic                pkt_overflow;
+  logic                place_pending;
+  logic                place_safe;
+  logic                close_dropped;
   logic                placed_step;
 
   // planner
@@ -410,6 +425,8 @@ module core_fetch
   logic                plan_skip;
   logic [127:0]        plan_data;
   logic [7:0]          plan_nbits;
+  logic                head_held;
+  logic                plan_empty;
   logic [3:0]          plan_nmod;
   logic [4:0]          plan_k0;
   logic [4:0]          plan_k1;
@@ -423,6 +440,11 @@ module core_fetch
   step_t               step0;
   step_t               step1;
   step_t               step;
+  step_t               step_any;
+  logic [4:0]          k_any;
+  logic                pos_over;
+  logic                line_full;
+  logic                line_full_seen;
   logic [3:0]          fill;
   logic [3:0]          fill_next;
   logic                wopen_next;
@@ -532,15 +554,19 @@ module core_fetch
   // A read reaches planning three cycles after its issue: the FIFO registers the request (tag1), the macro
   // reads (tag2), and the half is registered (tag3, planned in F2). A half starts at most one word, plus one
   // at a line end and one for the first word of a packet that starts inside a word. Slots are reserved for
-  // the halves in tag1 to tag3 and F3 and both halves of the next entry. These six halves hold at most 96
-  // pixels and so at most eol_budget line ends; the position is taken a cycle back, which widens the window
-  // to 112 pixels.
+  // the halves in tag1 to tag3 and both halves of the next entry, and line ends for those, for F3 and for a
+  // read issued in the cycle before: at most six halves of 16 pixels. The line ends are counted for the
+  // halves actually in that window, so that with nothing in flight the reservation (at most 6 slots) stays
+  // within the group that a stream gets back without a read. The position is taken a cycle back, which
+  // widens the near_eol window to 112 pixels.
   always_ff @(posedge clk) begin
     near_eol <= cur_rem <= 16'd112;
   end
+  assign window_halves = 3'd3 + 3'(tag1_valid) + 3'(tag2_valid) + 3'(tag3_valid) + 3'(f3_valid) > 3'd6 ? 3'd6
+                       : 3'd3 + 3'(tag1_valid) + 3'(tag2_valid) + 3'(tag3_valid) + 3'(f3_valid);
   assign lazy_next = pkt_lazy | !running;
-  assign reserve_idle = 5'd2 + 5'(tag1_valid) + 5'(tag2_valid) + 5'(tag3_valid) + (near_eol ? 5'(eol_budget) : 5'd0)
-                      + 5'(lazy_next);
+  assign reserve_idle = 5'd2 + 5'(tag1_valid) + 5'(tag2_valid) + 5'(tag3_valid)
+                      + (near_eol ? 5'(eol_budget[window_halves]) : 5'd0) + 5'(lazy_next);
   assign free_next = loading ? load_free
                    : free_w + $signed({2'b00, active_credit}) - $signed({2'b00, f3_take}) - $signed({2'b00, slow_take});
 
@@ -568,20 +594,15 @@ module core_fetch
     end
   end
 
-  // line ends that 96 pixels can hold
+  // line ends that 16 x h pixels can hold, ceil(16 h / width) for h halves
   always_ff @(posedge clk) begin
-    if (image.width >= 16'd96) begin
-      eol_budget <= 3'd1;
-    end else if (image.width >= 16'd48) begin
-      eol_budget <= 3'd2;
-    end else if (image.width >= 16'd32) begin
-      eol_budget <= 3'd3;
-    end else if (image.width >= 16'd24) begin
-      eol_budget <= 3'd4;
-    end else if (image.width >= 16'd20) begin
-      eol_budget <= 3'd5;
-    end else begin
-      eol_budget <= 3'd6;
+    for (int h = 2; h <= 6; h++) begin
+      eol_budget[h] <= 3'd1;
+      for (int j = 2; j <= h; j++) begin
+        if (image.width < 16'((16 * h + j - 2) / (j - 1))) begin
+          eol_budget[h] <= 3'(j);
+        end
+      end
     end
   end
 
@@ -768,7 +789,12 @@ module core_fetch
   assign do_check = current[DO_CHECK] & tracker_room;
   assign check = do_check & (cap_class == ENTRY_PAYLOAD | cap_class == ENTRY_LEADER | cap_class == ENTRY_TRAILER);
   assign do_restore = current[DO_RESTORE];
-  assign do_close = current[DO_CLOSE] & rebuild == 2'd0 & record_room;
+  // The close ahead of a placement waits for the divider, and closes nothing when the packet is dropped. It
+  // waits only where the packet could start at line 65,536: its start pixel is below ID x payload bytes,
+  // which is below 65,536 x width when the three bit lengths allow.
+  assign place_pending = todo[DO_PLACE] & !placed_ready & !place_safe;
+  assign close_dropped = current[DO_CLOSE] & todo[DO_PLACE] & placed_ready & placed_overflow;
+  assign do_close = current[DO_CLOSE] & !place_pending & !close_dropped & rebuild == 2'd0 & record_room;
   assign do_frame_end = current[DO_FRAME_END] & record_room;
   assign do_apply = current[DO_APPLY] & !tail_wait;
   // a packet that continues in order sets up in the verdict cycle
@@ -794,7 +820,7 @@ module core_fetch
     finished[DO_VERDICT] = current[DO_VERDICT];
     finished[DO_RESTORE] = do_restore;
     finished[DO_WAIT] = current[DO_WAIT] & wait_count == 2'd1;
-    finished[DO_CLOSE] = do_close;
+    finished[DO_CLOSE] = do_close | close_dropped;
     finished[DO_FRAME_END] = do_frame_end | close_frame;
     finished[DO_PLACE] = current[DO_PLACE] & placed_ready;
     finished[DO_APPLY] = do_apply;
@@ -857,8 +883,14 @@ module core_fetch
 
   assign plan_head = do_head & cur_r != 4'd0;
   assign plan_fire = plan_run | plan_head;
-  assign plan_skip = pkt_first & pkt_skip_head & !plan_head;
-  assign split = split_bits(rd_data.side.count, image_size == 4'd10, image_size == 4'd12, pkt_first & pkt_skip_head);
+  // The head bits are skipped only in a half that holds them all. A half with fewer bits (the marker of a
+  // cut packet, count 0, or a one-byte packet) is planned as empty, so that neither its bit count nor its
+  // pixel count wraps.
+  assign head_held = {rd_data.side.count, 3'b000} >= 8'(pkt_head);
+  assign plan_skip = pkt_first & pkt_skip_head & head_held & !plan_head;
+  assign plan_empty = pkt_first & pkt_skip_head & !head_held & !plan_head;
+  assign split = split_bits(plan_empty ? 5'd0 : rd_data.side.count, image_size == 4'd10, image_size == 4'd12,
+                            plan_skip);
   assign head_length = image_size - cur_r;
 
   always_comb begin
@@ -874,6 +906,12 @@ module core_fetch
       plan_nmod = split[3:0];
       plan_k0 = split[8:4];
       plan_k1 = split[13:9];
+    end else if (plan_empty) begin
+      plan_data = rd_data.data;
+      plan_nbits = 8'd0;
+      plan_nmod = 4'd0;
+      plan_k0 = 5'd0;
+      plan_k1 = 5'd0;
     end else begin
       plan_data = rd_data.data;
       plan_nbits = {rd_data.side.count, 3'b000};
@@ -904,12 +942,40 @@ module core_fetch
                          image.width, width_down, word_room, eol_two);
   assign step1 = advance(k1, cur_line, line_up, cur_offset, offset_up, cur_rem, remaining_down, remaining_small,
                          image.width, width_down, word_room, eol_two);
-  assign step = carry ? step1 : step0;
-  assign k = carry ? k1 : k0;
-  assign fill_next = step.offset[3:0];
+  assign step_any = carry ? step1 : step0;
+  assign k_any = carry ? k1 : k0;
   assign wopen0 = k0 == 5'd0 ? wopen : step0.offset[3:0] != 4'd0;
   assign wopen1 = k1 == 5'd0 ? wopen : step1.offset[3:0] != 4'd0;
-  assign wopen_next = carry ? wopen1 : wopen0;
+
+  // The line field ends at line 65,535. A half that reaches the end of that line keeps only the pixels up to
+  // it, and the position then stands at offset = width (no pixels left), where every later pixel of the
+  // frame is dropped.
+  assign pos_over = cur_rem == 16'd0;
+  assign line_full = cur_line == '1 & step_any.eol & !pos_over;
+
+  always_comb begin
+    step = step_any;
+    k = k_any;
+    fill_next = step_any.offset[3:0];
+    wopen_next = carry ? wopen1 : wopen0;
+    if (pos_over) begin
+      step.eol = 1'b0;
+      step.words = 2'd0;
+      step.line = cur_line;
+      step.offset = cur_offset;
+      step.remaining = 16'd0;
+      k = 5'd0;
+      fill_next = 4'd0;
+      wopen_next = wopen;
+    end else if (line_full) begin
+      step.line = cur_line;
+      step.offset = image.width;
+      step.remaining = 16'd0;
+      k = cur_rem[4:0];
+      fill_next = 4'd0;
+      wopen_next = 1'b0;
+    end
+  end
 
   // leading bits of a packet after a gap, kept for the pixel that the hole splits
   assign head_mask = ~(8'hff << pkt_head);
@@ -925,7 +991,7 @@ module core_fetch
   always_comb begin
     if (wopen) begin
       close_last = 5'(close_fill);
-    end else if (close_offset == 16'd0 & image.width[3:0] != 4'd0) begin
+    end else if ((close_offset == 16'd0 | close_offset == image.width) & image.width[3:0] != 4'd0) begin
       close_last = 5'(image.width[3:0]);
     end else begin
       close_last = 5'd16;
@@ -1391,7 +1457,7 @@ module core_fetch
         pkt_first <= 1'b0;
       end
       if (packet_end & !pkt_skip) begin
-        post_close <= !end_good | !keeps_position;
+        post_close <= !end_good | !keeps_position | line_full_seen | plan_fire & line_full;
         post_head <= end_good & !pkt_fast & verdict_complete;
       end
       if (do_head | current[DO_HEAD] & cur_r == 4'd0) begin
@@ -1406,6 +1472,24 @@ module core_fetch
         pkt_open <= 1'b0;
         post_close <= 1'b1;
       end
+    end
+  end
+
+  // A packet placed at line 65,536 or beyond is dropped, and so its end pushes no request that the tracker holds
+  always_ff @(posedge clk) begin
+    if (rst | entry_start) begin
+      pkt_overflow <= 1'b0;
+    end else if (do_setup & verdict_placed & placed_overflow) begin
+      pkt_overflow <= 1'b1;
+    end
+  end
+
+  // A packet that fills line 65,535 closes its group at its end, since a group that it opened gets no more words
+  always_ff @(posedge clk) begin
+    if (rst | entry_start) begin
+      line_full_seen <= 1'b0;
+    end else if (plan_fire & line_full) begin
+      line_full_seen <= 1'b1;
     end
   end
 
@@ -1472,6 +1556,13 @@ module core_fetch
 
   // placement from the divider
   always_ff @(posedge clk) begin
+    if (current[DO_VERDICT]) begin
+      place_safe <= 6'(bit_length(32'(cap_id))) + 6'(bit_length(32'(image.payload_bytes)))
+                 <= 6'd15 + 6'(bit_length(32'(image.width)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       placed_ready <= 1'b0;
     end else if (current[DO_VERDICT]) begin
@@ -1510,7 +1601,8 @@ module core_fetch
   logic position_load;
   logic position_clk;
 
-  assign position_load = plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER;
+  assign setup_moves = do_setup & (setup_run | !verdict_placed);
+  assign position_load = plan_fire | setup_moves | do_apply & cap_class == ENTRY_LEADER;
 
   gvrx_clock_gate u_position_gate (
     .clk         (clk),
@@ -1533,7 +1625,10 @@ module core_fetch
     end else if (do_setup) begin
       cur_r <= placed_r;
       cur_parity <= (placed_line[0] & image.width[0]) ^ placed_offset[0] ^ placed_step;
-      if (placed_step & placed_offset + 16'd1 == image.width) begin
+      if (placed_step & placed_offset + 16'd1 == image.width & placed_line == '1) begin
+        cur_line <= placed_line;
+        cur_offset <= image.width;
+      end else if (placed_step & placed_offset + 16'd1 == image.width) begin
         cur_line <= placed_line + LINE_W'(1);
         cur_offset <= '0;
       end else begin
@@ -1552,7 +1647,7 @@ module core_fetch
   logic remaining_load;
   logic remaining_clk;
 
-  assign remaining_load = rst | plan_fire | do_setup | do_apply & cap_class == ENTRY_LEADER;
+  assign remaining_load = rst | plan_fire | setup_moves | do_apply & cap_class == ENTRY_LEADER;
 
   gvrx_clock_gate u_remaining_gate (
     .clk         (clk),
@@ -1568,6 +1663,8 @@ module core_fetch
       cur_rem <= step.remaining;
     end else if (do_setup & !verdict_placed) begin
       cur_rem <= image.width - image.offset;
+    end else if (do_setup & placed_step & placed_offset + 16'd1 == image.width & placed_line == '1) begin
+      cur_rem <= 16'd0;
     end else if (do_setup & placed_step & placed_offset + 16'd1 == image.width) begin
       cur_rem <= image.width;
     end else if (do_setup) begin
@@ -1935,7 +2032,7 @@ module core_fetch
     .payload_bytes    (image.payload_bytes),
     .room             (tracker_room),
     .packet_done      (packet_end | packet_cut | fifo_clear & pkt_open),
-    .packet_good      (packet_end & end_good),
+    .packet_good      (packet_end & end_good & !pkt_overflow),
     .verdict_run      (verdict_run),
     .verdict_placed   (verdict_placed),
     .verdict_resent   (verdict_resent),

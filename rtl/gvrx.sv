@@ -43,6 +43,8 @@ module gvrx
   logic                rx_rst;
   logic                core_peer_rst;
   logic                rx_peer_rst;
+  logic                core_peer_rst_n;
+  logic                rx_peer_rst_n;
 
   logic                dma_valid;
   logic                resend_request;
@@ -117,7 +119,9 @@ module gvrx
     .clk_out   (rx_gclk)
   );
 
-  // Each reset is synchronized in its own domain and echoed into the other
+  // Each reset is synchronized in its own domain and echoed into the other. The echo asserts and releases
+  // through a plain two-flop synchronizer, because the logic that it reaches in the other domain is kept
+  // through that reset and must see it change only at its own clock edge.
   gvrx_reset_sync u_core_reset (
     .clk      (core_gclk),
     .rst_n_in (core_rst_n),
@@ -130,17 +134,20 @@ module gvrx
     .rst      (rx_rst)
   );
 
-  gvrx_reset_sync u_core_peer_reset (
+  gvrx_sync u_core_peer_reset (
     .clk      (core_gclk),
-    .rst_n_in (rx_rst_n),
-    .rst      (core_peer_rst)
+    .data_in  (rx_rst_n),
+    .data_out (core_peer_rst_n)
   );
 
-  gvrx_reset_sync u_rx_peer_reset (
+  gvrx_sync u_rx_peer_reset (
     .clk      (rx_gclk),
-    .rst_n_in (core_rst_n),
-    .rst      (rx_peer_rst)
+    .data_in  (core_rst_n),
+    .data_out (rx_peer_rst_n)
   );
+
+  assign core_peer_rst = !core_peer_rst_n;
+  assign rx_peer_rst = !rx_peer_rst_n;
 
   // receive side
   rx_path u_rx_path (

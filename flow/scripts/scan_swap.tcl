@@ -77,6 +77,31 @@ proc scan_driving_register {net} {
   return ""
 }
 
+proc scan_driving_port {net} {
+  while {$net != "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1} {
+        return [[lindex $bterms 0] getName]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
 # Ports of the shift clock and of the fast clocks, each of which has its own clock controller
 set scan_clock_port [scan_setting SCAN_CLOCK_PORT scan_clk]
 set scan_domain_ports [scan_setting SCAN_DOMAIN_PORTS "core_clk rx_clk"]
@@ -132,9 +157,17 @@ foreach inst [dict keys $domain_of] {
     incr skipped_controller
     continue
   }
-  set source [scan_driving_register [[$inst findITerm D] getNet]]
+  set data_net [[$inst findITerm D] getNet]
+  set source [scan_driving_register $data_net]
   if {$source != "" && [dict exists $domain_of $source] && [dict get $domain_of $source] != $domain} {
     puts "scan_swap: synchronizer first stage [$inst getName] left out"
+    incr skipped_first_stage
+    continue
+  }
+
+  # The reset echoes sample the other domain's reset pin
+  if {$source == "" && [lsearch -exact {core_rst_n rx_rst_n} [scan_driving_port $data_net]] >= 0} {
+    puts "scan_swap: reset synchronizer first stage [$inst getName] left out"
     incr skipped_first_stage
     continue
   }
