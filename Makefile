@@ -66,6 +66,7 @@ signoff: final
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL)/final.v --chains $(FINAL)/scan_chains.txt \
 	  --work $(BUILD)/scan_shift || echo "scan_shift" >> $(OWN_MISSES)
 	$(PYTHON) scripts/reset_xsim.py || echo "reset_xsim" >> $(OWN_MISSES)
+	$(PYTHON) scripts/reset_cones.py || echo "reset_cones" >> $(OWN_MISSES)
 	$(PYTHON) scripts/latency_check.py || echo "latency_check" >> $(OWN_MISSES)
 	$(PYTHON) scripts/peak_rate.py || echo "peak_rate" >> $(OWN_MISSES)
 	bash tests/occ/run.sh $(FINAL)/final.v $(FINAL)/final.odb $(FINAL)/final.spef \
@@ -159,6 +160,7 @@ early: placed
 # own checks that run on the RTL
 checks:
 	$(PYTHON) scripts/reset_xsim.py
+	$(PYTHON) scripts/reset_cones.py
 	$(PYTHON) scripts/latency_check.py
 	$(PYTHON) scripts/peak_rate.py
 	bash tests/occ/run.sh

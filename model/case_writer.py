@@ -5,7 +5,7 @@ import os
 from gvrx_model import (
     Block, Engine, ModelError, Slot, map_frame, stream_frame, unpack, pixel_bits,
     REC_BEAT, REC_WAIT, REC_TREADY, REC_RREADY, REC_RESET, REC_MARK, REC_END, REC_CAPTURE,
-    SEQ_PIX, SEQ_OPT, SEQ_FEND, SEQ_LOOSE, SEQ_CHECK, SEQ_MARK, RES_REQ, RES_CHECK, STREAMS,
+    SEQ_PIX, SEQ_OPT, SEQ_FEND, SEQ_LOOSE, SEQ_CHECK, SEQ_MARK, RES_REQ, RES_CHECK, STREAMS, LINES,
     ETHERTYPE_IPV4, ETHERTYPE_VLAN, ETHERTYPE_CONFIG,
 )
 
@@ -13,7 +13,7 @@ NO_RECORD = 0xFFFFFFFF
 STIM_LIMIT = 65536
 SEQUENCE_LIMIT = 16384
 SLOT_LIMIT = 1024
-PIXEL_LIMIT = 1 << 20
+PIXEL_LIMIT = 1 << 21
 RESEND_LIMIT = 4096
 LOOSE_LIMIT = 4096
 RESET_RX = 1
@@ -71,17 +71,14 @@ class Case:
     # frame slots and expected images
 
     def new_slot(self, stream, state, source):
-        while len(self.pixels) % 16:
-            self.pixels.append(0)
         bits = pixel_bits(state.fmt)
         count = (8 * len(source.data)) // bits
         pixels = unpack(source.data, state.fmt, count)
         packets = (len(source.data) + state.payload_bytes - 1) // state.payload_bytes
         slot = Slot(len(self.slots), stream, state.fmt, state.width, state.payload_bytes,
-                    source.block, len(self.pixels), pixels, packets)
+                    source.block, 0, pixels, packets)
         slot.record = self.frame_record
         self.slots.append(slot)
-        self.pixels.extend(pixels)
         if self.engine.loose and self.engine.loose_check:
             slot.loose_base = len(self.loose_rows)
             packet_bits = 8 * state.payload_bytes
@@ -108,14 +105,17 @@ class Case:
         return [frame[index:index + 32] for index in range(0, len(frame), 32)]
 
     def send(self, frame, bad=False, block=None, apply=True, reset_at=None, reset_which=0, reset_pause=0,
-             reset_ready=False, reset_timing=None, capture=False):
+             reset_ready=False, reset_timing=None, capture=False, cut=None):
         """Drive one frame; returns what the engine did with it.
 
         reset_at puts a reset before that beat, after reset_pause idle cycles, with the DMA stalled unless
         reset_ready is set. reset_timing is a ResetTiming. A configuration frame driven whole inside a core reset
         alone is queued by the receive side and takes effect after the reset. capture presents the last beat
         during a capture, so that its two receive pulses take it twice: once to end the frame and once as a
-        one-beat frame that must be dropped."""
+        one-beat frame that must be dropped. cut is the number of payload entries that the FIFO takes before it
+        cuts the frame, where the case has made the FIFO's fill certain."""
+        if cut is not None and (reset_at is not None or capture):
+            raise ModelError("a cut frame with a reset or a capture")
         first = len(self.records)
         chunks = self.beats(frame)
         timing = reset_timing or ResetTiming()
@@ -143,7 +143,7 @@ class Case:
             self.runt(chunks[-1], bad)
             return result
         if reset_at is None:
-            return self.engine.frame(frame, bad, block, first, apply)
+            return self.engine.frame(frame, bad, block, first, apply, cut)
         if reset_at == 0 and reset_which == RESET_CORE:
             self.apply_reset(reset_which)
             return self.engine.frame(frame, bad, block, first, apply)
@@ -181,10 +181,10 @@ class Case:
         self.send(stream_frame(stream, fmt, width, payload_bytes, vlan))
         self.idle(gap)
 
-    def block(self, port, fmt, width, height, payload_bytes, headers=None):
+    def block(self, port, fmt, width, height, payload_bytes, headers=None, size=None):
         number = self.blocks.get(port, 0x100 + 7 * port % 0x300)
         self.blocks[port] = (number + 1) & 0xFFFF or 1
-        return Block(self.rng, port, fmt, width, height, payload_bytes, number, headers)
+        return Block(self.rng, port, fmt, width, height, payload_bytes, number, headers, size)
 
     def tready(self, mode, percent=100, longest=1):
         self.record(REC_TREADY, mode, 0, 0, percent | (longest << 8))
@@ -216,6 +216,28 @@ class Case:
         self.watchdog += quiet + 2000
 
     # files read by the testbench
+
+    def pixel_table(self):
+        """Place each frame's expected pixels in one table, up to line 65,535. A frame keeps its pixels from the
+        first one that its sequence expects, so its base, the address of its pixel 0, can lie below the table. A
+        loose frame keeps every pixel."""
+        first = {}
+        for stream in range(STREAMS):
+            for entry in self.engine.sequence[stream]:
+                if entry[0] in (SEQ_PIX, SEQ_OPT):
+                    first[entry[1]] = min(first.get(entry[1], entry[2]), entry[2])
+                elif entry[0] == SEQ_LOOSE:
+                    first[entry[1]] = 0
+        table = []
+        for slot in self.slots:
+            while len(table) % 16:
+                table.append(0)
+            low = first.get(slot.index, 0)
+            slot.base = len(table) - low
+            table.extend(slot.pixels[low:LINES * slot.width])
+        while len(table) % 16:
+            table.append(0)
+        return table
 
     def write(self, root):
         folder = os.path.join(root, self.name)
@@ -261,6 +283,7 @@ class Case:
                 handle.write("%02x%02x%04x%08x%08x%08x%08x\n" % (kind, stream, slot, *words))
 
         # frame slots, each with the stimulus record of its leader's last beat
+        self.pixels = self.pixel_table()
         if len(self.slots) > SLOT_LIMIT or len(self.pixels) > PIXEL_LIMIT:
             raise ModelError("%s: too many slots or pixels" % self.name)
         with open(os.path.join(folder, "frames.hex"), "w") as handle:
@@ -268,11 +291,9 @@ class Case:
             for slot in self.slots:
                 handle.write("%08x%02x%02x%04x%08x%04x%04x%08x%08x\n" % (
                     slot.record, slot.stream, slot.fmt, slot.width, slot.height, slot.payload_bytes, slot.block,
-                    slot.base, len(slot.pixels)))
+                    slot.base & 0xFFFFFFFF, len(slot.pixels)))
 
         # expected pixels, sixteen a line, pixel 0 in the low bits
-        while len(self.pixels) % 16:
-            self.pixels.append(0)
         with open(os.path.join(folder, "pixels.hex"), "w") as handle:
             handle.write(title)
             for index in range(0, len(self.pixels), 16):

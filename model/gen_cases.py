@@ -9,7 +9,7 @@ import sys
 sys.dont_write_bytecode = True
 
 from gvrx_model import (
-    Headers, ModelError, map_frame, stream_frame, config_frame, pixel_bits,
+    Headers, ModelError, map_frame, stream_frame, config_frame, pixel_bits, ENTRY_BYTES,
     MONO8, MONO10P, MONO12P, MONO10PACKED, MONO12PACKED, READY_HIGH, READY_LOW, READY_RANDOM,
 )
 from case_writer import Case, ResetTiming, RESET_RX, RESET_CORE
@@ -313,8 +313,60 @@ def case_gaps(seed):
     send(e, [4, 2] + list(range(5, e.count + 1)) + ["T"])
     send(f, [2] + list(range(4, f.count + 1)) + ["T"])
     send(g, list(range(1, g.count + 1)) + ["T"])
+    case.wait(quiet=200)
+    placed_cut_at_marker(case)
     case.end()
     return case
+
+
+def fifo_entries(block, packet_id):
+    """FIFO entries that a payload packet takes when it is written whole: its descriptor and its payload."""
+    return 1 + -(-len(block.chunk(packet_id)) // ENTRY_BYTES)
+
+
+def placed_cut_at_marker(case):
+    """A placed 12p packet whose descriptor takes the last entry before the reserve, so that its first payload
+    entry is the marker. Two requests on a stalled resend port fill the request queue, and the next stream's
+    leader then waits for a place with the FIFO read stopped after it. Its packets fill the FIFO to two free
+    entries before the placed packet arrives."""
+    placed, first, second, holder = 0, 1, 2, 3
+    case.configure(placed, MONO12P, 200, 200, port_of(placed))
+    for stream in (first, second):
+        case.configure(stream, MONO8, 64, 32, port_of(stream))
+    case.configure(holder, MONO8, 4096, 800, port_of(holder))
+    a = case.block(port_of(placed), MONO12P, 200, 10, 200)
+    b = case.block(port_of(first), MONO8, 64, 4, 32)
+    c = case.block(port_of(second), MONO8, 64, 4, 32)
+    d = case.block(port_of(holder), MONO8, 4096, 1, 800, size=896)
+
+    def expect(block, steps):
+        for step, result in steps:
+            send_step(case, block, step, idle=2, expect=result)
+
+    expect(a, [("L", "leader"), (1, "in order")])
+    case.idle(100)
+
+    # fill the request queue, then stop the FIFO read at the holder's leader
+    case.rready(READY_LOW)
+    expect(b, [("L", "leader"), (1, "in order"), (3, "placed")])
+    expect(c, [("L", "leader"), (1, "in order"), (3, "placed")])
+    expect(d, [("L", "leader"), (1, "in order"), (2, "in order")])
+    if fifo_entries(d, 1) + fifo_entries(d, 2) != 30:
+        raise ModelError("gaps: the holder's packets do not leave exactly two free FIFO entries")
+
+    # the placed packet's descriptor takes the last entry but the reserve, and its first payload entry the marker
+    case.idle(2)
+    if case.send(a.payload(3), block=a, cut=0) != "bad":
+        raise ModelError("gaps: the placed packet at the marker is not cut")
+    case.rready(READY_HIGH, after=30)
+    case.idle(200)
+
+    # the next packet finds the gap [2, 3] again
+    expect(d, [("T", "trailer")])
+    expect(a, [(4, "placed"), (2, "resent"), (3, "resent")])
+    send_block(case, a, list(range(5, a.count + 1)) + ["T"], idle=2)
+    send_block(case, b, [2] + list(range(4, b.count + 1)) + ["T"], idle=2)
+    send_block(case, c, [2] + list(range(4, c.count + 1)) + ["T"], idle=2)
 
 
 # Long and random DMA stalls with short lines
@@ -372,8 +424,48 @@ def case_stalls(seed):
     block = case.block(port_of(stream), fmt, width, height_for(width, 4000), payload)
     send_block(case, block, idle=rng.randrange(20, 30))
     case.tready(READY_HIGH)
+    case.wait(quiet=200)
+    placed_cut_by_stall(case)
     case.end()
     return case
+
+
+def placed_cut_by_stall(case, packets=20):
+    """Placed 12p packets, each starting inside a pixel, that meet a FIFO filled by DMA back-pressure alone. A Mono8
+    stream runs out of slot credits with tready low and stops the FIFO read at an entry boundary. Where it stops
+    is not specified, so the free entries left are not known, and every packet after it takes two entries. The
+    first placed packet to find exactly two free entries is cut before its first payload entry. A run with one
+    more single-entry frame ahead of the placed packets covers the other parity, and loose windows check what
+    is delivered."""
+    placed, back, spare = 12, 4, 30
+    case.configure(placed, MONO12P, 200, 32, port_of(placed))
+    case.configure(back, MONO8, 1024, 32, port_of(back))
+    case.send(map_frame(spare, port_of(spare), 1))
+    case.idle(16)
+    spare_block = case.block(port_of(spare), MONO8, 64, 1, 32)
+    for extra in (0, 1):
+        case.begin_loose(check_resends=True)
+        a = case.block(port_of(placed), MONO12P, 200, 6, 32)
+        b = case.block(port_of(back), MONO8, 1024, 1, 32, size=32 * packets)
+        send_block(case, a, ["L", 1], idle=2)
+        case.idle(40)
+        case.tready(READY_LOW)
+        send_block(case, b, ["L"] + list(range(1, packets + 1)), idle=2)
+        case.idle(40)
+        for _ in range(extra):
+            send_step(case, spare_block, "L", idle=2)
+
+        # IDs three apart, so that no packet starts on a pixel boundary
+        send_block(case, a, list(range(3, 3 * 16 + 1, 3)), idle=2)
+        case.idle(40)
+        case.tready(READY_HIGH)
+
+        # The trailers come once the FIFO has drained, and the quiet time outlasts that idle time, so that their
+        # frame ends fall inside the window.
+        case.idle(300)
+        send_block(case, a, ["T"], idle=2)
+        send_block(case, b, ["T"], idle=2)
+        case.wait(quiet=1500)
 
 
 # Two streams interleaved, packets ending inside a word
@@ -394,8 +486,31 @@ def case_interleave(seed):
             plans.append((block, None))
         interleave(case, plans)
         case.wait()
+    case.wait(quiet=200)
+    short_line_turns(case)
     case.end()
     return case
+
+
+def short_line_turns(case, setups=None, idle=20):
+    """Two streams taking turns packet by packet, well below the MAC rate, one of them with lines under 20 pixels,
+    each pair followed by a frame of a third stream."""
+    first, second, third = 1, 2, 3
+    partner = (MONO8, 64, 64, 640)
+    setups = setups or [(MONO8, 16, 90, 900), (MONO8, 19, 90, 900), (MONO10P, 16, 90, 720), (MONO12P, 19, 45, 300)]
+    case.configure(third, MONO8, 100, 1000, port_of(third))
+    for fmt, width, payload, pixels in setups:
+        plans = []
+        for stream, (fmt_of, width_of, payload_of, pixels_of) in ((first, (fmt, width, payload, pixels)),
+                                                                   (second, partner)):
+            case.configure(stream, fmt_of, width_of, payload_of, port_of(stream))
+            size = pixels_of * pixel_bits(fmt_of) // 8
+            block = case.block(port_of(stream), fmt_of, width_of, -(-pixels_of // width_of), payload_of, size=size)
+            plans.append((block, None))
+        interleave(case, plans, idle=lambda: idle)
+        case.wait()
+        send_block(case, case.block(port_of(third), MONO8, 100, 20, 1000))
+        case.wait()
 
 
 # Configuration frames during FIFO overflow, map changes and dropped frames
@@ -734,8 +849,51 @@ def case_widths(seed):
             height = max(2, min(6, 2400 // width))
             block = case.block(port_of(stream), fmt, width, height, payload)
             send_block(case, block)
+    case.wait(quiet=200)
+    tall_frames(case, rng)
     case.end()
     return case
+
+
+def tall_frames(case, rng, parts="ACB", idle=100):
+    """Frames that run past line 65,535, the last line that the 16-bit line field carries. Pixels beyond it are
+    not delivered, and a packet that would be placed beyond it is dropped and changes nothing of its stream.
+    Lines of 16 pixels lower the unpack rate, so the 9,000-byte packets come at about three quarters of the MAC
+    rate to keep the FIFO from filling."""
+    stream = 10
+    port = port_of(stream)
+
+    def frame(fmt, width, payload, size):
+        case.configure(stream, fmt, width, payload, port)
+        height = -(-(8 * size // pixel_bits(fmt)) // width)
+        return case.block(port, fmt, width, height, payload, size=size)
+
+    def expect(block, steps):
+        for step, result in steps:
+            send_step(case, block, step, idle=idle, expect=result)
+
+    # A packet far past the block's data, with bytes of its own, between packets 1 and 2
+    if "A" in parts:
+        for fmt, width, payload, far in ((MONO8, 16, 9000, 118), (MONO10PACKED, 57, 5634, 998)):
+            block = frame(fmt, width, payload, 2 * payload)
+            expect(block, [("L", "leader"), (1, "in order")])
+            case.idle(idle)
+            if case.send(block.payload(far, data=rng.randbytes(payload)), block=block) != "beyond":
+                raise ModelError("widths: packet %d is not dropped past the last line" % far)
+            expect(block, [(2, "in order"), ("T", "trailer")])
+            case.wait()
+
+    # packet 117 placed after a gap from line 65,250 to line 65,812
+    if "C" in parts:
+        block = frame(MONO8, 16, 9000, 117 * 9000)
+        expect(block, [("L", "leader"), (117, "placed"), ("T", "trailer")])
+        case.wait()
+
+    # 118 packets in order, the last one wholly past line 65,535
+    if "B" in parts:
+        block = frame(MONO8, 16, 9000, 118 * 9000)
+        send_block(case, block, idle=idle)
+        case.wait()
 
 
 # Shift edges in reset, then a capture in mid-traffic with scan_clk parked low

@@ -15,6 +15,8 @@ STREAMS = 32
 WIDTH_MIN = 16
 PAYLOAD_MIN = 2
 PAYLOAD_MAX = 9000
+LINES = 65536
+ENTRY_BYTES = 32
 
 # Stimulus record opcodes, read by the testbench
 REC_BEAT = 0
@@ -189,7 +191,7 @@ def gvsp_frame(port, kind, block, packet_id, payload, headers, rng, **ip_faults)
 class Block:
     """One camera frame: leader, payload packets 1..N and trailer."""
 
-    def __init__(self, rng, port, fmt, width, height, payload_bytes, block, headers=None):
+    def __init__(self, rng, port, fmt, width, height, payload_bytes, block, headers=None, size=None):
         self.rng = rng
         self.port = port
         self.fmt = fmt
@@ -199,7 +201,7 @@ class Block:
         self.block = block
         self.headers = headers or Headers()
         total_bits = width * height * pixel_bits(fmt)
-        self.data = rng.randbytes((total_bits + 7) // 8)
+        self.data = rng.randbytes((total_bits + 7) // 8 if size is None else size)
         self.count = (len(self.data) + payload_bytes - 1) // payload_bytes
 
     def chunk(self, packet_id):
@@ -332,7 +334,7 @@ class Engine:
                 return index
         return None
 
-    def frame(self, frame, bad, block, first_record, apply=True):
+    def frame(self, frame, bad, block, first_record, apply=True, cut=None):
         parsed = parse(frame)
         beats = (len(frame) + 31) // 32
         if parsed[0] == "drop":
@@ -359,7 +361,7 @@ class Engine:
             return "unmapped"
         header_record = first_record + (header_end - 1) // 32
         last_record = first_record + beats - 1
-        return self.packet(stream, kind, block_id, packet_id, length, bad, block, header_record, last_record)
+        return self.packet(stream, kind, block_id, packet_id, length, bad, block, header_record, last_record, cut)
 
     def reset_rx(self):
         self.map = [(0, 0)] * STREAMS
@@ -389,7 +391,9 @@ class Engine:
         if last < first:
             return
         slot = state.slot
-        last = min(last, len(slot.pixels) - 1)
+
+        # the 16-bit line field ends the frame at line 65,535
+        last = min(last, len(slot.pixels) - 1, LINES * slot.width - 1)
         if last < first:
             return
         self.emit(stream, (SEQ_OPT if optional else SEQ_PIX, slot.index, first, last - first + 1))
@@ -403,14 +407,17 @@ class Engine:
         state = self.streams[stream]
         bits = pixel_bits(state.fmt)
         whole = state.position // bits
-        position_line = (whole - 1) // state.width if whole > 0 else 0
+        position_line = min((whole - 1) // state.width if whole > 0 else 0, LINES - 1)
         self.emit(stream, (SEQ_FEND, state.slot.index, position_line, state.last_line, state.max_line, record))
 
     def request(self, stream, first, last, record):
+        # record is the beat after which the bench times the request: a trailer's header, or the last beat of a
+        # payload packet, whose request waits for its clean end
         state = self.streams[stream]
         self.resends.append((RES_REQ, stream, state.block, first, last, record))
 
-    def packet(self, stream, kind, block, packet_id, length, bad, source, header_record, last_record):
+    def packet(self, stream, kind, block, packet_id, length, bad, source, header_record, last_record, cut=None):
+        """cut is the number of payload entries that the FIFO took before it cut the packet with a marker."""
         state = self.streams[stream]
         if self.loose:
             return self.loose_packet(stream, kind, block, packet_id, source)
@@ -465,6 +472,12 @@ class Engine:
         start = (packet_id - 1) * packet_bits
         end = start + 8 * length
 
+        # A cut packet is bad, and only the pixels of the entries before its marker can be delivered.
+        delivered_end = end
+        if cut is not None:
+            bad = True
+            delivered_end = min(end, start + 8 * ENTRY_BYTES * cut)
+
         # A cut or bad packet commits nothing: the pixels it delivered may be seen, and no request is made.
         if packet_id >= state.expected:
             if not state.in_frame:
@@ -472,19 +485,23 @@ class Engine:
             if packet_id == state.expected:
                 if start != state.position:
                     raise ModelError("position out of step")
-                self.deliver(stream, start // bits, end // bits - 1, optional=bad)
+                self.deliver(stream, start // bits, delivered_end // bits - 1, optional=bad)
                 if bad:
                     return "bad"
                 state.position = end
                 state.expected += 1
                 return "in order"
-            self.deliver(stream, -(-start // bits), end // bits - 1, optional=bad)
+
+            # a packet placed at line 65,535 or below keeps its pixels up to that line, one placed further is dropped
+            if -(-start // bits) // state.width >= LINES:
+                return "beyond"
+            self.deliver(stream, -(-start // bits), delivered_end // bits - 1, optional=bad)
             if bad:
                 return "bad"
 
             # a second gap while a hole is open is not requested, and its pixels are lost
             if not state.hole_open:
-                self.request(stream, state.expected, packet_id - 1, header_record)
+                self.request(stream, state.expected, packet_id - 1, last_record)
                 state.hole_open = True
                 state.hole_first = state.expected
                 state.hole_last = packet_id - 1
@@ -498,9 +515,11 @@ class Engine:
 
         # resent packet, placed after the trailer too while its hole is open
         if state.hole_open and packet_id == state.hole_first:
+            if (start // bits) // state.width >= LINES:
+                return "beyond"
             last = end // bits - 1
             if bad:
-                self.deliver(stream, start // bits, last, optional=True)
+                self.deliver(stream, start // bits, delivered_end // bits - 1, optional=True)
                 return "bad"
             if state.hole_first == state.hole_last:
                 if end % bits and state.hole_head:
@@ -517,7 +536,7 @@ class Engine:
                 raise ModelError("out-of-order resend after the trailer")
             if bad:
                 return "bad"
-            self.request(stream, state.hole_first, packet_id, header_record)
+            self.request(stream, state.hole_first, packet_id, last_record)
             return "out of order"
         return "duplicate"
 

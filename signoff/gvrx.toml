@@ -53,7 +53,7 @@ max = 95.2
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n"]
-reason = "asynchronous reset pins, each released through two-stage synchronizers in both domains"
+reason = "asynchronous reset pins; each asserts at once only into its own domain through gvrx_reset_sync, whose registers it clears whole, and reaches the other domain, which keeps its state, through a two-flop gvrx_sync that asserts and releases on that domain's edges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,6 +112,11 @@ says = "gave 3 pulses"
 patch = "tests/faults/reset_dropped.patch"
 command = "python3 scripts/reset_xsim.py"
 says = "with dma_axis_tvalid, dma_axis_tlast or resend_valid unknown"
+
+[[fault]]
+patch = "tests/faults/reset_echo_async.patch"
+command = "python3 scripts/reset_cones.py"
+says = "FAIL: reset_cones"
 
 [[fault]]
 patch = "tests/faults/latency_stage.patch"

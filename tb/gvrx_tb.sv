@@ -13,7 +13,7 @@ module gvrx_tb;
   localparam int STIM_MAX = 65536;
   localparam int SEQUENCE_MAX = 16384;
   localparam int SLOT_MAX = 1024;
-  localparam int PIXEL_WORDS = 65536;
+  localparam int PIXEL_WORDS = 131072;
   localparam int PIXEL_MAX = 16 * PIXEL_WORDS;
   localparam int RESEND_MAX = 4096;
   localparam int LOOSE_MAX = 4096;
@@ -1114,6 +1114,7 @@ module gvrx_tb;
       end
     end
     pass_checkpoint(identifier);
+    $display("%s: checkpoint %0d passed at core cycle %0d", test_name, identifier, core_cycle);
     quiet_active = 1'b0;
   endtask
 

@@ -209,7 +209,7 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 | `make signoff` | `make final`, the whole `signoff` run, every own check below on the final database and `make handoff`; it fails at the end if any failed |
 | `make handoff` | Hand-off views from the final database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
 | `make placed` | Synthesis, floorplan, power grid, scan swap, placement, chain stitching and repair into `build/flow/` |
-| `make checks` | Four-state reset simulation, FIFO-read-to-write latency, peak rate, controller simulation |
+| `make checks` | Four-state reset simulation, reset assertion cones, FIFO-read-to-write latency, peak rate, controller simulation |
 | `make model` | The two Murphi models (outside CI) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make power_breakdown` | Power by group, clock domain and unit from sign-off's workload activity on the final layout (an analysis), checked against sign-off's total |
@@ -227,6 +227,7 @@ check sees it fail.
 |---|---|
 | `scripts/scan_shift.py` | A pattern shifted through all 32 chains of the final netlist in Icarus, compared at `scan_out` every cycle |
 | `scripts/reset_xsim.py` | Four-state Icarus simulation: no control output unknown after reset |
+| `scripts/reset_cones.py` | Every register that a reset reaches through a synchronizer that asserts at once is cleared by that reset, so logic that a reset keeps sees it only through a two-flop echo (three-valued evaluation of each register's cone in Yosys) |
 | `scripts/latency_check.py` | FIFO read to line-buffer write, 12 `core_clk` cycles at most |
 | `scripts/peak_rate.py` | The peak run's rate at the DMA port against the goal, cross-checked within 1% against the rate over the cycles in which the FIFO holds data |
 | `tests/occ/run.sh` | Each controller gives exactly two full-period pulses per capture, returns to shift and passes the fast clock in functional use, on the RTL and on both controllers cut from the final netlist, with no delays and with SDF at SS and FF |
