@@ -440,9 +440,14 @@ module core_fetch
   step_t               step0;
   step_t               step1;
   step_t               step;
-  step_t               step_any;
-  logic [4:0]          k_any;
+  step_t               final0;
+  step_t               final1;
+  logic [4:0]          k0_final;
+  logic [4:0]          k1_final;
   logic                pos_over;
+  logic                last_line;
+  logic                full0;
+  logic                full1;
   logic                line_full;
   logic                line_full_seen;
   logic [3:0]          fill;
@@ -942,40 +947,51 @@ module core_fetch
                          image.width, width_down, word_room, eol_two);
   assign step1 = advance(k1, cur_line, line_up, cur_offset, offset_up, cur_rem, remaining_down, remaining_small,
                          image.width, width_down, word_room, eol_two);
-  assign step_any = carry ? step1 : step0;
-  assign k_any = carry ? k1 : k0;
   assign wopen0 = k0 == 5'd0 ? wopen : step0.offset[3:0] != 4'd0;
   assign wopen1 = k1 == 5'd0 ? wopen : step1.offset[3:0] != 4'd0;
 
-  // The line field ends at line 65,535. A half that reaches the end of that line keeps only the pixels up to
-  // it, and the position then stands at offset = width (no pixels left), where every later pixel of the
-  // frame is dropped.
+  // The line field ends at line 65,535. A half that reaches the end of that line keeps only the pixels up to it,
+  // and the position then stands at offset = width (no pixels left), where every later pixel of the frame is
+  // dropped. Both carries are limited apart, so that the carry still picks the result last.
   assign pos_over = cur_rem == 16'd0;
-  assign line_full = cur_line == '1 & step_any.eol & !pos_over;
+  assign last_line = cur_line == '1 & !pos_over;
+  assign full0 = last_line & step0.eol;
+  assign full1 = last_line & step1.eol;
+  assign line_full = carry ? full1 : full0;
 
   always_comb begin
-    step = step_any;
-    k = k_any;
-    fill_next = step_any.offset[3:0];
-    wopen_next = carry ? wopen1 : wopen0;
+    final0 = step0;
+    final1 = step1;
+    k0_final = k0;
+    k1_final = k1;
     if (pos_over) begin
-      step.eol = 1'b0;
-      step.words = 2'd0;
-      step.line = cur_line;
-      step.offset = cur_offset;
-      step.remaining = 16'd0;
-      k = 5'd0;
-      fill_next = 4'd0;
-      wopen_next = wopen;
-    end else if (line_full) begin
-      step.line = cur_line;
-      step.offset = image.width;
-      step.remaining = 16'd0;
-      k = cur_rem[4:0];
-      fill_next = 4'd0;
-      wopen_next = 1'b0;
+      final0.eol = 1'b0;
+      final0.words = 2'd0;
+      final0.line = cur_line;
+      final0.offset = cur_offset;
+      final0.remaining = 16'd0;
+      final1 = final0;
+      k0_final = 5'd0;
+      k1_final = 5'd0;
+    end
+    if (full0) begin
+      final0.line = cur_line;
+      final0.offset = image.width;
+      final0.remaining = 16'd0;
+      k0_final = cur_rem[4:0];
+    end
+    if (full1) begin
+      final1.line = cur_line;
+      final1.offset = image.width;
+      final1.remaining = 16'd0;
+      k1_final = cur_rem[4:0];
     end
   end
+
+  assign step = carry ? final1 : final0;
+  assign k = carry ? k1_final : k0_final;
+  assign fill_next = pos_over | line_full ? 4'd0 : step.offset[3:0];
+  assign wopen_next = pos_over ? wopen : (carry ? wopen1 & !full1 : wopen0 & !full0);
 
   // leading bits of a packet after a gap, kept for the pixel that the hole splits
   assign head_mask = ~(8'hff << pkt_head);
