@@ -440,14 +440,12 @@ module core_fetch
   step_t               step0;
   step_t               step1;
   step_t               step;
-  step_t               final0;
-  step_t               final1;
-  logic [4:0]          k0_final;
-  logic [4:0]          k1_final;
-  logic                pos_over;
+  logic [4:0]          k_step;
+  logic [1:0]          words_next;
+  logic                eol_next;
+  logic                cur_over;
+  logic                image_over;
   logic                last_line;
-  logic                full0;
-  logic                full1;
   logic                line_full;
   logic                line_full_seen;
   logic [3:0]          fill;
@@ -894,8 +892,7 @@ module core_fetch
   assign head_held = {rd_data.side.count, 3'b000} >= 8'(pkt_head);
   assign plan_skip = pkt_first & pkt_skip_head & head_held & !plan_head;
   assign plan_empty = pkt_first & pkt_skip_head & !head_held & !plan_head;
-  assign split = split_bits(plan_empty ? 5'd0 : rd_data.side.count, image_size == 4'd10, image_size == 4'd12,
-                            plan_skip);
+  assign split = split_bits(rd_data.side.count, image_size == 4'd10, image_size == 4'd12, pkt_first & pkt_skip_head);
   assign head_length = image_size - cur_r;
 
   always_comb begin
@@ -947,51 +944,21 @@ module core_fetch
                          image.width, width_down, word_room, eol_two);
   assign step1 = advance(k1, cur_line, line_up, cur_offset, offset_up, cur_rem, remaining_down, remaining_small,
                          image.width, width_down, word_room, eol_two);
+  assign step = carry ? step1 : step0;
+  assign k_step = carry ? k1 : k0;
   assign wopen0 = k0 == 5'd0 ? wopen : step0.offset[3:0] != 4'd0;
   assign wopen1 = k1 == 5'd0 ? wopen : step1.offset[3:0] != 4'd0;
 
   // The line field ends at line 65,535. A half that reaches the end of that line keeps only the pixels up to it,
-  // and the position then stands at offset = width (no pixels left), where every later pixel of the frame is
-  // dropped. Both carries are limited apart, so that the carry still picks the result last.
-  assign pos_over = cur_rem == 16'd0;
-  assign last_line = cur_line == '1 & !pos_over;
-  assign full0 = last_line & step0.eol;
-  assign full1 = last_line & step1.eol;
-  assign line_full = carry ? full1 : full0;
-
-  always_comb begin
-    final0 = step0;
-    final1 = step1;
-    k0_final = k0;
-    k1_final = k1;
-    if (pos_over) begin
-      final0.eol = 1'b0;
-      final0.words = 2'd0;
-      final0.line = cur_line;
-      final0.offset = cur_offset;
-      final0.remaining = 16'd0;
-      final1 = final0;
-      k0_final = 5'd0;
-      k1_final = 5'd0;
-    end
-    if (full0) begin
-      final0.line = cur_line;
-      final0.offset = image.width;
-      final0.remaining = 16'd0;
-      k0_final = cur_rem[4:0];
-    end
-    if (full1) begin
-      final1.line = cur_line;
-      final1.offset = image.width;
-      final1.remaining = 16'd0;
-      k1_final = cur_rem[4:0];
-    end
-  end
-
-  assign step = carry ? final1 : final0;
-  assign k = carry ? k1_final : k0_final;
-  assign fill_next = pos_over | line_full ? 4'd0 : step.offset[3:0];
-  assign wopen_next = pos_over ? wopen : (carry ? wopen1 & !full1 : wopen0 & !full0);
+  // and from then on (cur_over) every later pixel of the frame is dropped. The position registers run on
+  // unchanged, off the residue loop's path, and the committed position stands at offset = width instead.
+  assign last_line = cur_line == '1 & !cur_over;
+  assign line_full = last_line & step.eol;
+  assign k = cur_over ? 5'd0 : (line_full ? cur_rem[4:0] : k_step);
+  assign words_next = cur_over ? 2'd0 : step.words;
+  assign eol_next = step.eol & !cur_over;
+  assign fill_next = cur_over | line_full ? 4'd0 : step.offset[3:0];
+  assign wopen_next = cur_over ? wopen : (carry ? wopen1 & !(last_line & step1.eol) : wopen0 & !(last_line & step0.eol));
 
   // leading bits of a packet after a gap, kept for the pixel that the hole splits
   assign head_mask = ~(8'hff << pkt_head);
@@ -1001,7 +968,7 @@ module core_fetch
 
   assign close_cur = current[DO_POST_CLOSE];
   assign close_fill = close_cur ? cur_offset[3:0] : image.offset[3:0];
-  assign close_offset = close_cur ? cur_offset : image.offset;
+  assign close_offset = close_cur ? (cur_over ? image.width : cur_offset) : image.offset;
   assign close_words = 4'(slot[2:0]) + 4'(wopen);
 
   always_comb begin
@@ -1065,7 +1032,7 @@ module core_fetch
     beat_cmd.parity <= cur_parity;
     beat_cmd.tail <= good_end;
     beat_cmd.fill <= plan_fire ? fill : close_fill;
-    beat_cmd.eol <= plan_fire & step.eol;
+    beat_cmd.eol <= plan_fire & eol_next;
     beat_cmd.restore <= do_restore | setup_restore;
     beat_cmd.flush <= !plan_fire & (do_park | close_now);
     beat_cmd.flush_final <= !plan_fire & close_now;
@@ -1086,7 +1053,7 @@ module core_fetch
       if (loading) begin
         active_valid <= 1'b1;
       end
-      if (plan_fire & k != 5'd0 | do_restore | setup_restore) begin
+      if (plan_fire & k_step != 5'd0 | do_restore | setup_restore) begin
         in_acc <= 1'b1;
       end
       if (leaving | loading) begin
@@ -1253,6 +1220,9 @@ module core_fetch
     end else if (loading | do_apply) begin
       image_line <= '0;
       image_offset <= '0;
+    end else if (cur_over) begin
+      image_line <= '1;
+      image_offset <= image.width;
     end else begin
       image_line <= cur_line;
       image_offset <= cur_offset;
@@ -1632,7 +1602,7 @@ module core_fetch
       cur_r <= r_next;
       cur_line <= step.line;
       cur_offset <= step.offset;
-      cur_parity <= cur_parity ^ k[0];
+      cur_parity <= cur_parity ^ k_step[0];
     end else if (do_setup & !verdict_placed) begin
       cur_r <= image_r;
       cur_line <= image.line;
@@ -1641,10 +1611,7 @@ module core_fetch
     end else if (do_setup) begin
       cur_r <= placed_r;
       cur_parity <= (placed_line[0] & image.width[0]) ^ placed_offset[0] ^ placed_step;
-      if (placed_step & placed_offset + 16'd1 == image.width & placed_line == '1) begin
-        cur_line <= placed_line;
-        cur_offset <= image.width;
-      end else if (placed_step & placed_offset + 16'd1 == image.width) begin
+      if (placed_step & placed_offset + 16'd1 == image.width) begin
         cur_line <= placed_line + LINE_W'(1);
         cur_offset <= '0;
       end else begin
@@ -1656,6 +1623,23 @@ module core_fetch
       cur_line <= '0;
       cur_offset <= '0;
       cur_parity <= 1'b0;
+    end
+  end
+
+  // The committed position at offset = width marks a frame past line 65,535
+  assign image_over = image.offset == image.width;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_over <= 1'b0;
+    end else if (plan_fire) begin
+      cur_over <= cur_over | line_full;
+    end else if (do_setup & !verdict_placed) begin
+      cur_over <= image_over;
+    end else if (setup_run) begin
+      cur_over <= placed_step & placed_offset + 16'd1 == image.width & placed_line == '1;
+    end else if (do_apply & cap_class == ENTRY_LEADER) begin
+      cur_over <= 1'b0;
     end
   end
 
@@ -1679,8 +1663,6 @@ module core_fetch
       cur_rem <= step.remaining;
     end else if (do_setup & !verdict_placed) begin
       cur_rem <= image.width - image.offset;
-    end else if (do_setup & placed_step & placed_offset + 16'd1 == image.width & placed_line == '1) begin
-      cur_rem <= 16'd0;
     end else if (do_setup & placed_step & placed_offset + 16'd1 == image.width) begin
       cur_rem <= image.width;
     end else if (do_setup) begin
@@ -1703,7 +1685,7 @@ module core_fetch
     end else begin
       free_w <= free_next;
       if (plan_fire) begin
-        slot <= step.words == 2'd2 ? slot_up2 : step.words == 2'd1 ? slot_up : slot;
+        slot <= words_next == 2'd2 ? slot_up2 : words_next == 2'd1 ? slot_up : slot;
         wopen <= wopen_next;
       end else if (close_now & close_words != 4'd0) begin
         slot <= {~slot[3], 3'b000};
@@ -1800,9 +1782,9 @@ module core_fetch
     f3_slot <= slot;
     f3_fill <= fill;
     f3_k <= k;
-    f3_eol <= step.eol;
+    f3_eol <= eol_next;
     f3_rem <= cur_rem[4:0];
-    f3_words <= step.words;
+    f3_words <= words_next;
     f3_line <= cur_line;
     f3_word <= cur_offset[15:4];
     f3_wopen <= wopen;
