@@ -122,7 +122,7 @@ Clocks
 (``gvrx_occ``) and a tree. The controller passes its fast clock in functional use, ``scan_clk`` in shift, and exactly
 two full fast-clock periods in each capture. Its registers run on the free-running fast clock. Insertion delay, from
 the pin with the controller included, must stay within 350 ps in every mode, and skew within 80 ps per domain. The
-current layout meets both (see Measured figures).
+current layout misses both on ``core_clk`` (see Measured figures).
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ current layout meets both (see Measured figures).
      - ``scan_en``
      - Clock at the domain's registers
    * - 0
-     - any
+     - 0
      - the fast clock
    * - 1
      - 1
@@ -140,6 +140,10 @@ current layout meets both (see Measured figures).
    * - 1
      - 0
      - two full fast-clock periods after ``scan_en`` falls, then none (capture)
+
+``scan_en`` must be held low whenever ``scan_mode`` is low. It is the test enable of every clock gate, so with
+``scan_en`` high every gated group loads on every edge and every scan flip-flop takes its scan input, and the receive
+and DMA sides then deliver nothing that you can use.
 
 Resets
 ======

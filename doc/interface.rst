@@ -54,7 +54,7 @@ Every valid/ready output holds its valid and its data stable until the handshake
      - in
      - 1
      - ``scan_clk``
-     - 1 in shift, 0 in capture.
+     - 0 in functional use, 1 in shift, 0 in capture.
    * - ``scan_in``
      - in
      - 32
@@ -177,8 +177,8 @@ otherwise dropped whole.
      - block ID (16 bits)
      - flags
    * - 4
-     - bit 7 EI, bits 3:0 packet format
-     - bit 7 EI, bits 3:0 packet format
+     - bit 7 EI, bits 3:0 packet format (bits 6:4 ignored)
+     - bit 7 EI, bits 3:0 packet format (bits 6:4 ignored)
    * - 5-7
      - packet ID (24 bits)
      - reserved
@@ -190,7 +190,9 @@ otherwise dropped whole.
      - packet ID (32 bits, the low 24 are kept)
 
 A frame with ``rx_axis_tuser`` high on its last beat is bad. A bad payload packet counts as missing and is requested
-again when the next packet of its stream shows the gap. A bad leader, trailer or configuration frame is dropped. A
+again when the next packet of its stream shows the gap. A payload frame that ends before its UDP length says is
+treated as bad in the same way: its last entry is marked bad, its pixels already delivered stay delivered, and it is
+requested again. A frame whose UDP length is below 8 plus the GVSP header is dropped. A bad leader, trailer or configuration frame is dropped. A
 payload packet without payload is dropped, and a payload packet must carry at least 2 bytes.
 
 After the trailer, the packet ID of the trailer is taken as one past the last payload packet of the block.
@@ -229,17 +231,102 @@ is big-endian and must hold at least the 8 bytes below.
 
 Other opcodes are ignored. An ``OP_STREAM`` frame whose settings are out of range is bad and is dropped whole. Its
 settings are out of range when the format code is 5 to 7, the line width is below 16, or the payload bytes per packet
-(all 16 bits of bytes 6-7) are below 2 or above 9,000. Bits 7:3 of byte 2 are ignored. Such a frame changes no setting
+(all 16 bits of bytes 6-7) are below 2 or above 9,000. Bits 7:3 of byte 2 are ignored.
+
+Bits 7:5 of byte 1, bits 7:1 of ``OP_MAP``'s byte 2 and the bytes shown as 0 are ignored. Such a frame changes no setting
 and does not reset its stream, so a stream that was valid before it keeps its settings and its packets are unpacked as
 before, and a stream that never had valid settings stays not valid and its packets stay dropped. Release 1.1 took
 such a frame: codes 5 to 7 unpacked as Mono8, and the width and payload were taken as they came, with the payload cut
 to its low 14 bits. This rule is new in release 1.2.
 
+The line width sets how fast a stream drains. A line leaves in ceil(w / 16) DMA beats, however few of the last
+beat's slots are valid, and on short lines the DMA port gives about 0.7 beats a cycle, so Mono8 lines of 17 pixels
+leave at about 5.8 pixels a cycle and lines of 33 pixels at about 8.1, while the MAC brings 11.5 bytes a cycle at
+100 Gb/s. A packet that arrives faster than its stream drains, for longer than the FIFO covers, is cut, and so is
+every resent copy of it, so its frame never completes. The widths just above a multiple of 16 are the slow ones. The
+table gives, for a lone packet at 100 Gb/s with ``dma_axis_tready`` high, the longest packet up to which every length
+is taken whole, for each measured width that cuts a packet of 9,000 bytes or less. Of the other measured widths,
+Mono8 16, 27 to 32, 42 to 48, 60, 63, 64, 72, 80, 96, 97, 112, 128 and 129 and Mono12p 16, 24 and 32 took 9,000
+bytes whole. Mono8 widths 51, 53 to 55, 57 to 59, 61, 62, 66 to 71, 73 to 79, 82 to 95, 98 to 111 and 114 to 127,
+and Mono12p widths other than 16, 20, 24 and 32, were not measured.
+
+.. list-table:: Longest packet taken whole at 100 Gb/s (bytes)
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Width
+     - Mono8
+     - Width
+     - Mono8
+   * - 17
+     - 1,792
+     - 35
+     - 3,552
+   * - 18
+     - 1,952
+     - 36
+     - 3,904
+   * - 19
+     - 2,080
+     - 37
+     - 4,064
+   * - 20
+     - 2,144 (Mono12p 8,608)
+     - 38
+     - 5,088
+   * - 21
+     - 2,304
+     - 39
+     - 5,088
+   * - 22
+     - 2,816
+     - 40
+     - 6,656
+   * - 23
+     - 3,008
+     - 41
+     - 8,704
+   * - 24
+     - 3,616
+     - 49
+     - 3,424
+   * - 25
+     - 4,352
+     - 50
+     - 3,712
+   * - 26
+     - 4,640
+     - 52
+     - 4,672
+   * - 33
+     - 2,912
+     - 56
+     - 7,552
+   * - 34
+     - 3,040
+     - 65
+     - 4,832
+   * -
+     -
+     - 81
+     - 8,416
+   * -
+     -
+     - 113
+     - 7,712
+
+Just above each figure the trailer, which arrives right behind the packet, is dropped instead, and a few lengths
+above that are taken whole again before every longer packet is cut, so plan with the figures in the table. They were
+measured by ``scripts/short_lines.py`` on the RTL of release 2.1, in steps of 8 bytes (run record r21).
+
 When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that
 finds the queue full is dropped, and you must wait for the queue to drain before sending more than four configuration
 frames back to back. At the head of the queue, ``OP_MAP`` writes its map entry in one
 cycle. ``OP_STREAM`` waits until the FIFO has two free entries and then enters it as a command. While the queue holds a
-command, later packets are dropped, so no packet overtakes a configuration change.
+command, later packets are dropped, so no packet overtakes a configuration change. With two free FIFO entries the
+queue holds a command for one ``rx_clk`` cycle, for ``OP_MAP`` and ``OP_STREAM`` alike, and the next frame is decided
+at its second beat at the earliest, so no packet is dropped behind a configuration frame, even one that follows it
+with no idle cycle. Packets are dropped only while an ``OP_STREAM`` waits for room.
 
 Registers
 =========
@@ -289,8 +376,9 @@ DMA beats
    * - ``tuser[36:21]``
      - Offset of slot 0 within the line, a multiple of 16.
    * - ``tuser[37]``
-     - Frame start: set on every word beat at line 0, offset 0. Its valid slots may start above slot 0, and a frame
-       has more than one such beat when a placed or resent packet writes into that word.
+     - Frame start: set on every word beat at line 0, offset 0, and never on the frame-end beat. Its valid slots may
+       start above slot 0, and a frame has more than one such beat when a placed or resent packet writes into that
+       word.
    * - ``tuser[38]``
      - Line end: the beat holds the last pixel of its line.
    * - ``tuser[39]``
@@ -300,8 +388,13 @@ DMA beats
 
 A burst is up to 8 beats of one stream in pixel order. A burst ends early at a jump in position (a gap, a resent or
 cut packet), at the frame end or at an ``OP_STREAM`` of its stream, so its first and last beats may hold fewer than 16
-pixels. The frame-end beat is a burst of one beat with ``tkeep`` 0, ``tlast`` 1, frame end set, the last line written
-and offset 0, and its ``tdata`` is not defined. It follows every beat of the frame delivered so far.
+pixels. A resent packet's last words are drained as a burst of their own when it ends, also while its frame is open,
+so a following resent packet that continues the same word delivers the rest of that word in a beat of its own. A
+packet that the tracker drops (another block, a duplicate, an out-of-order copy) ends no burst, whether or not it is
+cut or bad. The frame-end beat is a burst of one beat with ``tkeep`` 0, ``tlast`` 1, frame end set and offset 0, and its
+``tdata`` is not defined. Its line is the line of the stream's position, which is the end of the packet with the
+highest ID that ended cleanly (one line back when that position is at offset 0), even when that packet completed no
+pixel. It follows every beat of the frame delivered so far.
 
 Within one stream, beats leave in pixel order, except that beats of placed and resent packets leave in arrival order.
 Between streams the order is free. Every pixel of an accepted packet (neither dropped nor cut) is delivered exactly
@@ -309,7 +402,13 @@ once, with these exceptions:
 
 * the pixels of a cut packet are delivered again, with the same values, when its resent copy arrives,
 * the pixels of a second gap, and the pixels that straddle its two ends, are not delivered (see Collisions),
-* the pixels of a hole still open when the next leader or an ``OP_STREAM`` of its stream arrives are not delivered.
+* the pixels of a hole still open when the next leader or an ``OP_STREAM`` of its stream arrives are not delivered,
+* the pixels at line 65,536 and beyond are not delivered.
+
+The line field ends at line 65,535. A packet that reaches the end of line 65,535 delivers its pixels up to that line
+end, and no later pixel of its frame is delivered, whether its packets arrive in order, placed or resent. The frame-end
+beat of such a frame carries line 65,535. A packet that would start at line 65,536 or beyond is dropped without a
+request and leaves the position and the open burst as they were.
 
 Resend requests
 ===============
@@ -419,14 +518,17 @@ Resets at the ports
 
 While ``rx_rst_n`` is low, and until its synchronizer releases two ``rx_clk`` edges after it rises, every MAC beat is
 dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty and the stream map
-and the configuration queue are cleared. On the core side the packet in flight ends as cut, and a packet whose
-descriptor is still being handled is dropped. The DMA and resend ports carry on, and a beat already offered stays
+and the configuration queue are cleared. The core side sees the reset from two ``core_clk`` edges after ``rx_rst_n``
+falls to two after it rises. There the packet in flight ends as cut, and a packet whose descriptor is still being
+handled is dropped. The DMA and resend ports carry on, and a beat already offered stays
 valid until it is taken.
 
 While ``core_rst_n`` is low, and until two ``core_clk`` edges after it rises, ``dma_axis_tvalid`` and ``resend_valid``
-are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. The FIFO is empty, so the receive side drops the
-packet in flight. Every stream must be configured again with ``OP_STREAM``. The stream map is kept, and commands
-already in the configuration queue enter the FIFO after the reset.
+are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. Every stream must be configured again with
+``OP_STREAM``. The receive side sees the reset from two ``rx_clk`` edges after ``core_rst_n`` falls to two after it
+rises. In that time the FIFO is empty, so the receive side drops the packet in flight. The stream map is kept, and
+the commands in the configuration queue when the receive side sees the reset enter the FIFO after it. A command that
+leaves the queue in the two to three ``rx_clk`` cycles before that is lost with the FIFO's contents.
 
 Each reset must be held low for at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running.
 

@@ -219,7 +219,7 @@ position and the hole record stay as they were, and the pixels it delivered befo
    * - Descriptor
      - Action
    * - Leader (ID 0)
-     - Closes an open frame first (flush and frame-end beat). Sets the block ID, expected ID 1, position 0 and an empty
+     - The packet ID is not checked. Closes an open frame first (flush and frame-end beat). Sets the block ID, expected ID 1, position 0 and an empty
        residue. An open hole is abandoned.
    * - Payload of another block
      - Dropped.
@@ -229,7 +229,8 @@ position and the hole record stay as they were, and the pixels it delivered befo
      - With no hole open, opens the hole [expected, ID - 1] with the stream's residue as tail bits and this packet's
        leading bits as head bits, and requests it once the packet has ended cleanly. With a hole open, nothing is
        requested and the record is kept. Either way the packet is placed by its ID and starts at its next whole
-       pixel, and the expected ID becomes ID + 1.
+       pixel, and the expected ID becomes ID + 1. Its first half skips the head bits only when it holds all of them, so
+       a cut packet's marker half (count 0) delivers nothing.
    * - Payload, ID = hole first
      - Resent packet. Placed by its ID, starting from the tail bits. When it ends cleanly and it is the last missing
        packet, its last pixel is completed with the head bits and the hole closes. Otherwise the hole's first ID
@@ -254,7 +255,14 @@ placed by its ID. A trailer gap while a hole is open is likewise not requested.
 
 The divider places a packet at bit (ID - 1) x 8 x payload_bytes. It multiplies two bits a cycle, divides by the pixel
 size eight quotient bits a cycle and by the line width two bits a cycle, which takes 23 cycles in the 10-bit and
-12-bit formats and 18 in the 8-bit formats. A packet that would be placed at line 65,536 or beyond is dropped.
+12-bit formats and 18 in the 8-bit formats. A packet that would be placed at line 65,536 or beyond is dropped. It
+changes nothing of its stream: it requests nothing, leaves the position as it was and ends no burst. The close of the
+open burst ahead of a placement therefore waits for the divider, but only where such a line is possible, that is
+where the bit lengths of the ID and of the payload bytes add up to more than 15 plus the bit length of the width.
+
+The line field ends at line 65,535. A packet, in order or placed, that reaches the end of line 65,535 delivers its
+pixels up to that line end and closes its burst when it ends. The stream's position then stands at the end of line
+65,535, and every later pixel of the frame is dropped, while its packets are still tracked and requested as usual.
 
 The tracker has no timer. When the last resent copy of a hole's packet is lost, nothing requests it again, and the hole
 stays open until the next leader abandons it. An out-of-order arrival re-requests from the hole's first ID, so only the
@@ -373,26 +381,33 @@ Resets
 ======
 
 ``rx_rst_n`` and ``core_rst_n`` are active low and asynchronous at the pins. Each is synchronized in its own domain by
-a two-stage ``gvrx_reset_sync`` and also passed into the other domain through a second one, so the FIFO is emptied on
-both sides whichever reset is asserted. The synchronizers assert at once and release two edges after the pin rises.
+a two-stage ``gvrx_reset_sync``, which asserts at once and releases two edges after the pin rises, so the asynchronous
+assertion reaches only the domain that the reset clears whole. Each is also echoed into the other domain through a
+plain two-flop ``gvrx_sync``, which follows the pin two edges late both ways, so the other domain's logic, which that
+reset keeps, sees it change only at its own clock edge. The FIFO is emptied on both sides whichever reset is asserted.
 Every other register is reset synchronously and active high, because no ASAP7 scan flop has an asynchronous reset.
 
 An ``rx_clk`` reset alone drops the MAC beats, empties the FIFO and clears the stream map and the configuration queue.
-Its synchronized copy in ``core_clk`` is passed to ``core_fetch`` (``fifo_clear``), which drops every half in flight,
+Its echo in ``core_clk`` clears the FIFO's read side and is passed to ``core_fetch`` (``fifo_clear``) two to three
+``core_clk`` edges after ``rx_rst_n`` falls. ``core_fetch`` then drops every half in flight,
 closes the packet in flight as cut and drops a packet whose descriptor it is still handling. The stream settings,
 contexts, line buffers, tracker and both output ports are kept. A beat already offered on the DMA or resend port stays
 valid until it is taken.
 
 A ``core_clk`` reset alone clears the stream valid vector (every stream must be configured again), the tracker and its
-request queue, the credits and the DMA side, and lowers ``dma_axis_tvalid`` and ``resend_valid``. It also empties the
-FIFO, so the receive side drops the packet in flight. The stream map is kept.
+request queue, the credits and the DMA side, and lowers ``dma_axis_tvalid`` and ``resend_valid``. Its echo in
+``rx_clk`` clears the FIFO's write side and holds ``rx_align`` two to three ``rx_clk`` edges after ``core_rst_n``
+falls, so the receive side drops the packet in flight. The stream map is kept. A command that leaves the
+configuration queue before the echo asserts enters the FIFO and is lost with it, and the commands still queued then
+enter the FIFO after the reset.
 
-The minimum length of each reset follows from the FIFO. Each side clears its pointers at its first edge in reset. The
-cleared pointer must then cross the other side's two-flop synchronizer (up to three edges of that side) and reach its
-registered free or available count (one more edge) before that side leaves reset. The slow case is the read pointer
-seen on the ``rx_clk`` side: 0.89 ns + 3 x 2.48 ns + 2.48 ns = 10.8 ns. The release adds two more edges in each domain,
-and every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 16 ``rx_clk``
-periods (39.7 ns) with both clocks running, which covers that path about four times. At power-up the clock
+The minimum length of each reset follows from the FIFO. The reset's own side clears its pointers at its first edge in
+reset, and the other side when the echo asserts (up to three edges of that side). The cleared pointer must then cross
+the other side's two-flop synchronizer (up to three edges of that side) and reach its registered free or available
+count (one more edge) before that side leaves reset. The slow case is the read pointer cleared by the echo of an
+``rx_clk`` reset and seen on the ``rx_clk`` side: 3 x 0.89 ns + 3 x 2.48 ns + 2.48 ns = 12.6 ns. The release adds two
+more edges in each domain, and every pipeline stage clears at the first edge. Each reset must therefore be held low for
+at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running, which covers that path about three times. At power-up the clock
 controllers lose up to three fast edges (see Clocking), so the 16 periods count from the time both clocks run with
 ``scan_mode`` low.
 
@@ -932,13 +947,16 @@ that a false path is really false, which the last column covers.
    * - ``set_max_delay -ignore_clock_latency 888.89 -from`` ``core_rst_n`` and ``rx_rst_n``
      - all
      - The resets are asynchronous and enter through reset synchronizers.
-     - Sign-off's crossing check finds every path from the two reset pins ending at a ``gvrx_reset_sync`` in
-       ``func`` and ``capture``. It does not search ``shift``. The testbench's reset runs and
+     - Sign-off's crossing check finds every path from the two reset pins ending at a ``gvrx_reset_sync`` or at the
+       first stage of an echo's ``gvrx_sync`` in ``func`` and ``capture``. Each ``gvrx_reset_sync`` asserts at once
+       into its own domain, whose registers its reset clears whole; the echoes assert and release through their
+       two flops. It does not search ``shift``. The testbench's reset runs and
        ``scripts/reset_xsim.py`` cover the release.
    * - ``set_false_path -hold -from`` ``core_rst_n`` and ``rx_rst_n``
      - all
      - The resets are asynchronous to every clock.
-     - As above. The release reaches the logic only through the two-stage synchronizers.
+     - As above. The release reaches the logic only through the two-stage synchronizers, and the assertion reaches
+       logic that the reset keeps only through an echo's two flops.
    * - ``set_max_delay -ignore_clock_latency 888.89`` between ``core_clk*`` and ``rx_clk*``, each way
      - all
      - Each crossing passes a synchronizer or a Gray pointer.
@@ -1177,14 +1195,18 @@ first output burst, up to and including the beat that holds its last pixel, divi
 those two beats. Starting at the end of the first output burst leaves out the latency from the first receive beat to
 the first DMA beat. Nothing inside the design is counted, so the same figure is measured on the netlists. The bound is
 15.57 pixels a cycle at 1,464 bytes, and the goal is 15.2. The peak run sends three bursts of six 1,464-byte Mono8
-packets with ``rx_clk`` at 1.6 ns and measures 15.37 (25,968 pixels in 1,689 cycles). ``scripts/peak_rate.py`` also
+packets on 976-pixel lines with ``rx_clk`` at 1.6 ns, the payload frames of a burst back to back with no idle
+``rx_clk`` cycle between them, and measures 15.37 (25,968 pixels in 1,689 cycles). ``scripts/peak_rate.py`` also
 binds a probe into the design and checks that the port figure is within 1% of the rate over the cycles in which the
 FIFO holds data (15.36).
 
 In steady state the write of word w and the DMA read of word w - 1 fall in opposite banks. A collision costs the read
 one cycle and puts them back in opposite banks. A half that ends a line can complete two words, and the read check
-reserves a slot for each line end that the halves in flight can hold (up to six for lines under 20 pixels), so short
-lines lower the rate. The ``widths`` run covers them.
+reserves a slot for each line end that the halves in its window can hold: ceil(16 h / width) for the h halves in the
+window, which are the two of the next entry, one read in the cycle before, and those in tag1 to tag3 and F3 (three to
+six). With nothing in flight a read thus needs at most six slots, within the eight of the group that its stream gets
+back without that read, so no stream waits for good. Short lines lower the rate (see *GVRX interface*, Configuration
+frames). The ``widths`` run covers them.
 
 Verification
 ============
@@ -1202,17 +1224,20 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
    * - ``workload``
      - Sustained traffic at both nominal clocks, all formats and several streams. Gives the activity for power.
    * - ``peak``
-     - Bursts of about six back-to-back 1,464-byte Mono8 frames with ``rx_clk`` at 1.6 ns, staying below FIFO full,
-       then a gap. Prints ``FIGURE pixels_per_cycle``, the peak rate as defined above.
+     - Three bursts of six back-to-back 1,464-byte Mono8 frames (no idle cycle between them) on 976-pixel lines with
+       ``rx_clk`` at 1.6 ns, staying below FIFO full, then a gap. Prints ``FIGURE pixels_per_cycle``, the peak rate as defined above.
    * - ``formats``
      - Back-to-back packets of one stream in every format, with payloads that are not a multiple of the pixel size.
    * - ``gaps``
      - Lost, late, out-of-order, cut and MAC-bad packets, resends after the trailer, second gaps and end-of-block
-       losses, in 10p and 12p.
+       losses, in 10p and 12p. A placed 12p packet whose first payload entry is the marker, while a full request
+       queue holds the FIFO read.
    * - ``stalls``
-     - Long and random ``dma_axis_tready`` stalls, a backlog drained at the peak rate, FIFO overflow.
+     - Long and random ``dma_axis_tready`` stalls, a backlog drained at the peak rate, FIFO overflow. Placed 12p
+       packets, each starting inside a pixel, cut by a FIFO that DMA back-pressure alone has filled.
    * - ``interleave``
-     - Streams interleaved with payloads that end inside a word, in 8-bit and 10p.
+     - Streams interleaved with payloads that end inside a word, in 8-bit and 10p. Two streams taking turns packet
+       by packet below the MAC rate, one with lines of 16 or 19 pixels in Mono8, 10p or 12p.
    * - ``config``
      - Configuration frames mixed with payload and sent during FIFO overflow. Stream settings on both sides of each
        range edge (format 4, 5 and 7, width 15 and 16, payload 1, 2, 9,000, 9,001 and 16,386), each followed by
@@ -1222,7 +1247,8 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
        state, with an access in the first cycle after each reset ends. A sweep moves the fall and the release of the
        reset pins over 21 points of an ``rx_clk`` cycle, and core resets toggle both ready inputs.
    * - ``widths``
-     - Line widths that are not a multiple of 16, in every format, and short lines.
+     - Line widths that are not a multiple of 16, in every format, and short lines. Frames that run past line
+       65,535, in order and placed, and packets beyond that line between in-order packets.
    * - ``scan``
      - Shift edges while both resets are held, then traffic with ``scan_clk`` parked low, and one capture in
        mid-traffic in which exactly two DMA beats are taken and the MAC beat on offer is taken twice.
