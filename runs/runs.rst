@@ -198,3 +198,23 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - not run
      - 
      - 
+   * - r19
+     - Release 2.1's first layout of the mended RTL (1407500), stopped in detailed routing: the line-65,535 limit after the carry multiplexer lost setup on the residue loop
+     - -67.2 (global route)
+     - 
+     - -1,427.1
+     - not run
+     - 0
+     - not run
+     - 8,783 (tree)
+     - 50.9% (tree)
+   * - r20
+     - The limit applied to each carry before the multiplexer (343b373), stopped after detailed placement
+     - -45.0 (placed)
+     - +938.7
+     - -238.5
+     - not run
+     - not run
+     - not run
+     - 8,547
+     - 50.1%

@@ -1,0 +1,139 @@
+=====================================================
+r21: release 2.1, four RTL defects mended and laid out
+=====================================================
+
+Release 2.1 mends four defects of release 2.0's RTL and lays the result out once, from an empty ``build/``. r19 and
+r20 were stopped at global routing and at placement, on a timing loss that the first form of the line-65,535 limit
+put on the residue loop. r21 is the layout of the release.
+
+Defects and mends
+=================
+
+All four were seen at the ports, or in the files for the last, on release 2.0's RTL (a160cff). The cases that show
+them were written from the specification by another author than the mends, and each failed on a160cff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Defect
+     - Cause
+     - Mend
+   * - Two streams taking turns hang the block when one has lines under 20 pixels
+     - The read check reserved line ends for six halves whatever was in flight: 2 + 6 + 1 = 9 slots with nothing in
+       flight, while a stream whose group stands at slot 7 with a partial word gets back only the other group's 8
+     - Line ends are reserved for the halves in the read window, ceil(16 h / width) for h = 3 to 6, so a read with
+       nothing in flight needs at most 6 slots (1407500)
+   * - A placed packet cut before its first payload entry delivers pixels that it never carried
+     - The first half of a placed packet skipped its head bits whatever its byte count. On the marker's count of 0,
+       252 bits and 31 pixels were planned
+     - The head bits are skipped only in a half that holds them all, and a half with fewer bits is planned empty
+       (1407500, 7dbd8b0)
+   * - Pixels at line 65,536 or beyond
+     - A packet placed there pushed its held request, loaded the divider's unfinished placement and closed the open
+       burst. In-order pixels wrapped the 16-bit line to 0
+     - The held request needs an end that is not dropped, the position loads only for a packet that runs, and the
+       close ahead of a placement waits for the divider where such a line is possible. A half that reaches the end
+       of line 65,535 keeps its pixels up to it, and a flag then holds back every later pixel of the frame (7dbd8b0)
+   * - Each peer reset asserts asynchronously into state that the other domain keeps
+     - ``gvrx_reset_sync`` asserted at once in the other domain, where ``rx_config``'s head and count and
+       ``core_fetch``'s tracker and sequencer took it as data
+     - The echoes are plain two-flop ``gvrx_sync`` copies of the other reset pin, and ``scan_swap`` leaves their first
+       stages out of the chains (1407500)
+
+Cases and checks
+================
+
+The bench's twelve runs keep every earlier checkpoint and gain these, each after its run's last old checkpoint:
+
+* ``interleave``: streams 1 and 2 taking turns, with lines of 16 and 19 pixels in Mono8, Mono10p and Mono12p against a
+  64-pixel Mono8 partner, each pair followed by a frame of a third stream. On a160cff the first pair stopped at 512
+  of 900 and 384 of 640 pixels (``checkpoint 5 not reached after 20000 cycles``). Mono8 at width 19 did not hang
+  there with any pacing or size tried, and stays in as a case of the mend.
+* ``gaps``: a placed Mono12p packet whose first payload entry is the marker, behind a full request queue
+  (``line 1 offset 77: expected 0c3b, got 000b`` on a160cff).
+* ``stalls``: placed Mono12p packets that meet a FIFO filled by DMA back-pressure alone. Where the credit stall stops
+  the FIFO read is not specified, so the run goes twice with opposite parity and checks loose windows, which do not
+  see a wrong pixel that happens to carry the right value.
+* ``widths``: a packet placed at line 65,812 in Mono8 and at line 65,697 in Mono10Packed, a placed packet that
+  crosses line 65,536 and 118 in-order packets that do (``unexpected resend request: stream 10 block 667 packets
+  2..117`` and ``line 17699 offset 16: beat without pixels and without frame end`` on a160cff).
+
+The model drops pixels from line 65,536 and placed packets that start there, models a FIFO cut after a number of
+entries, and times a payload packet's gap request from its last beat, since the request waits for the packet's
+clean end. With the header beat as reference the mended RTL missed the 400-cycle limit on the 9,000-byte placed packet
+(809 cycles, of which 788 are the packet's own arrival). The bench passes all twelve runs on 7dbd8b0 (peak 15.37
+pixels a cycle, as in release 2.0), in about 10 s of simulation.
+
+``scripts/reset_cones.py`` evaluates each register's cone in Yosys with a reset's synchronizer outputs asserted. On
+a160cff it failed on 62 registers that keep their state across a reset that reaches them at once (8 groups behind
+``core_rst_n``'s echo, 54 behind ``rx_rst_n``'s), and it passes on 7dbd8b0. Its fault brings back the receive side's
+asynchronous echo and fails on 8 registers.
+
+Mutants on 7dbd8b0 (``signoff run --only mutants``, the draw that sign-off makes) catch 26 of 30 (bar 26) and 17 of
+20 in control logic (bar 14), against 25 and 17 in release 2.0, so their pending row is gone. The survivors were read
+in the RTL, not proved:
+
+* ``packet_tracker.sv:221``, ``held_valid`` stuck at 0 in the room count: a held request is cleared when its packet
+  ends, before the next check reads the room.
+* ``stream_context.sv:92``, ``read_q1``'s reset value: the first lookup, at least 10 cycles later, sets it.
+* ``gvrx_fifo_ram.sv:14``, the write clock inverted: the write lands half a cycle early with the same registered
+  address and data, and a two-flop synchronizer publishes it.
+* ``gvrx_reset_sync.sv:13``, ``u_core_reset.first_stage`` stuck at 0: the core side leaves reset one edge early, with
+  nothing pending at the ports.
+* ``core_fetch.sv:1971``, ``burst_valid``'s reset term: its inputs are all cleared by the same reset.
+* ``dma_out.sv:515``, ``request_valid`` stuck at 1 in ``read_en``: an idle line-buffer read whose word nothing takes.
+* ``core_fetch.sv:805``, ``verdict_placed`` in ``do_setup``: ``DO_PLACE`` comes before ``DO_SETUP`` and ends only with
+  ``placed_ready``, so the term never decides.
+
+Measurements for the documents
+==============================
+
+``scripts/short_lines.py`` sends one packet of each length from 8 to 9,000 bytes in steps of 8, alone, at the full MAC
+rate with ``dma_axis_tready`` high, for Mono8 widths 16 to 50, 52, 56, 60, 63 to 65, 72, 80, 81, 96, 97, 112, 113,
+128 and 129 and Mono12p widths 16, 20, 24 and 32. It ran on 343b373 and again on 7dbd8b0 with the same table (54
+widths, 60,750 runs each). *GVRX interface*, Configuration frames, gives the longest length up to which every packet
+is whole. The curve is not monotonic just above that length: the trailer, right behind the packet, is dropped at the
+first length, a few lengths are whole again, and every longer packet is cut. Lines leave in ceil(w / 16) beats, at
+0.69 to 0.78 beats a cycle on these widths. A few rows:
+
+.. code-block:: text
+
+   format  width  whole up to  longest whole  first failure  cut from  beats/line  pixels/cycle
+   mono8      17         1792           1792   1800 trailer      1832        2.00          5.80
+   mono8      20         2144           2176   2152 trailer      2184        2.00          6.74
+   mono8      24         3616           3648   3624 trailer      3656        2.00          8.78
+   mono8      33         2912           2944   2920 trailer      2952        3.00          8.12
+   mono8      49         3424           3456   3432 trailer      3464        4.00          8.44
+   mono8      64         9000           9000           none      none        4.00         11.27
+   mono12p    20         8608           8640   8616 trailer      8648        2.00          6.86
+
+On release 2.0's RTL the same kind of run had been reported to cut Mono8 lines of 17 pixels after about 1.6 KB, 20
+after 2.2 KB, 24 after 3.6 KB and 33 after 2.6 KB. Why a dropped trailer comes just before a band of whole lengths was
+not traced in the RTL.
+
+``scripts/config_window.py`` sends a configuration frame (``OP_MAP`` or ``OP_STREAM``) and, 0 to 12 idle ``rx_clk``
+cycles later, a leader or payload packet of a configured stream, with the FIFO empty. Every packet was taken at every
+gap, and a control run in which the map frame disables the stream's own entry shows the drop at gaps 0 and 12. The
+case with the FIFO within two entries of full, where ``OP_STREAM`` waits, was not measured.
+
+First layouts, r19 and r20
+==========================
+
+r19 (1407500, eight threads from an empty ``build/``) placed the line-65,535 limit after the carry multiplexer, at the
+end of the residue loop. The loop's path from ``free_w`` through the head phase to ``cur_rem`` went from +5.9 ps in
+r17 to -20.1 ps placed and, after the tree, to -67.2 ps at global routing:
+
+.. code-block:: text
+
+   stage placed  setup_slack_ps core_clk_root -20.1  setup_tns_ps -64.2
+       -20.1     26  u_core_fetch.free_w[3]$_SDFF_PP0_/QN -> u_core_fetch.cur_rem[11]$_SDFFE_PP0P_/D
+   slack core_clk_root slow max -39.7
+       final |       6 |     550 |       37 |      1 |   110 |    +0.0% |  -67.237 |    -1427.1 | ... cur_rem\[11\]
+
+It was stopped in detailed routing. r20 (343b373) limited each carry's step before the multiplexer and placed at
+-45.0 ps on the same path (``free_w[0]`` to ``cur_rem[13]``, depth 27), and was stopped there. 7dbd8b0 leaves the
+position registers as in release 2.0 and holds the later pixels back with a flag, ``cur_over``, that only the pixel
+count, word count, line end and open word of a half see, and plans the marker half's empty plan in the last
+multiplexer instead of in front of ``split_bits``. r21 placed it at +3.8 ps (r17: +5.9) and reached +9.6 ps after the
+tree (r17: +9.8).

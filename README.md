@@ -14,6 +14,29 @@ Release 2.0's layout from run r17: rx side blue, payload FIFO light blue, `core_
 purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey, clock
 gates as yellow squares.
 
+## Release 2.1
+
+Release 2.1 mends four defects of release 2.0's RTL and lays the block out again (`runs/r21_defect_mends.rst`):
+
+* Two streams taking turns no longer hang the block when one has lines under 20 pixels. The read check reserves line
+  ends only for the halves in its window, so that with nothing in flight a read needs at most 6 slots, within the 8
+  that a stream gets back without it.
+* A placed packet cut before its first payload entry delivers nothing. Its marker half no longer wraps the head-bit
+  skip into 252 bits and 31 pixels.
+* No pixel comes out at a line other than i / width. A packet placed at line 65,536 or beyond is dropped and changes
+  nothing of its stream, and pixels from line 65,536 on are dropped whether their packet came in order or placed
+  (*GVRX interface*, DMA beats).
+* Each reset reaches the other domain, whose state it keeps, only through a two-flop echo that asserts and releases
+  on that domain's clock. `scripts/reset_cones.py` now checks that.
+
+The testbench gains a case for each defect, and each fails on release 2.0's RTL. The function at
+every port is otherwise release 2.0's, as are the outline, pins, macro placement, power grid, clock gates, tree and
+flow. No ECO or metal-change script was written for the mends: they needed a new layout, and release 2.0's flow
+builds it unchanged.
+
+**Release 2.1 has no finished layout yet.** Run r21 lays it out from an empty `build/` at 7dbd8b0; until its record
+is in `runs/`, every layout figure below is release 2.0's, from run r17, and describes release 2.0's RTL.
+
 ## Release 2.0
 
 Release 2.0 gates the clocks of the register groups that hold their value on most edges, to cut the workload's power.
