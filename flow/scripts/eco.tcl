@@ -110,12 +110,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Keep the controllers' own nets out of the repairs
-# repair_design stops (RSZ-3006) on a net whose loads are the controllers' cells, which the tree stage made
-# dont_touch, as it did in r17 on u_rx_occ.fast_enable.
+# Keep the nets of the controllers' cells out of the repairs
+# repair_design stops (RSZ-3006) on a net that has a load on the controllers' cells, which the tree stage made
+# dont_touch: in r17 on u_rx_occ.fast_enable, in r21 on _14520_, an unnamed net into u_rx_occ.pulses_left[1].
 foreach net [$block getNets] {
   if {[string match u_core_occ.* [$net getName]] || [string match u_rx_occ.* [$net getName]]} {
     $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal]} {
+      $net setDoNotTouch 1
+    }
   }
 }
 if {$slew_violations > 0 || $capacitance_violations > 0} {
