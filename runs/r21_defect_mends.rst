@@ -137,3 +137,47 @@ position registers as in release 2.0 and holds the later pixels back with a flag
 count, word count, line end and open word of a half see, and plans the marker half's empty plan in the last
 multiplexer instead of in front of ``split_bits``. r21 placed it at +3.8 ps (r17: +5.9) and reached +9.6 ps after the
 tree (r17: +9.8).
+
+r21
+===
+
+r21 is ``make -f flow/Makefile -f flow/backend.mk final THREADS=8`` from an empty ``build/`` in a clone at 7dbd8b0.
+
+.. code-block:: text
+
+   stage placed  utilization_pct 50.1  setup_slack_ps core_clk_root 3.8  setup_tns_ps 0.0
+   tree core_clk_root slow sinks 8626 insertion_ps 291.2 to 343.1 spread_ps 51.8
+   tree rx_clk_root slow sinks 2456 insertion_ps 171.5 to 200.6 spread_ps 29.1
+   slack core_clk_root slow max 9.6
+   slack core_clk_root fast min 5.0
+   stage cts  utilization_pct 50.9  cells 59279  slvt_pct 7.0
+   Total          3955566        772052           19.52%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+   Worst setup slack -4.5 ps at slow, hold slack -3.8 ps at fast, 2 slew and 0 capacitance violations
+
+The first ECO round then stopped in ``repair_design``:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_rx_occ.pulses_left\[1\]$_SDFFE_PN0P_/D' is dont_touch.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net _14520_
+
+The net has no controller name, so r17's rule, which keeps only nets named ``u_core_occ.*`` and ``u_rx_occ.*`` out of
+the repair, missed it. Every input net of a dont_touch cell is now kept out as well (fa22d58), and ``make`` went on
+from the ECO stage on the same routed database. The round split 26 gated nets, inserted 24 repair and 181 hold
+buffers, and its detailed routing hit a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_unpack.pixel_data\[241\]$_DFF_P_/SE does not have access point
+   Routing again without the wiring of u_unpack.pixel_data\[241\]$_DFF_P_'s nets, after DRT-1231 at u_unpack.pixel_data\[241\]$_DFF_P_/SE
+
+The second detailed routing started with 10,566 violations and was still in its second iteration (11,152) more than an
+hour after the round began, against 20 to 30 minutes for a round in r17. The run had not reached the second ECO round,
+the feed stage, the fourth round or the final database when the session ended.
+
+Not run on release 2.1: every layout check of ``signoff run`` (timing in every mode and corner, gate simulations,
+equivalence, crossings, power, IR drop, DRC, LVS and the rest), the own checks on a final layout (scan shift, the
+controller simulation with SDF, ``check_design.py``, the clock report, the ``scan_en`` bound), the layout picture and
+the hand-off views. Run on 7dbd8b0: lock, design, bench, coverage (99.3% of lines, 99.2% of branches), mutants,
+``signoff --early`` and the floorplan check on r21's placed database (both passed), ``scripts/reset_cones.py``.

@@ -218,3 +218,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - not run
      - 8,547
      - 50.1%
+   * - r21
+     - Release 2.1 (7dbd8b0, ECO fix fa22d58) from an empty build: routed; the first ECO round's detailed routing had not ended when the session did
+     - -4.5 (routed)
+     - 
+     - -9.6
+     - -3.8 (routed)
+     - 0
+     - 0 (routed)
+     - 8,788 (tree)
+     - 50.9% (tree)

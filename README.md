@@ -34,8 +34,14 @@ every port is otherwise release 2.0's, as are the outline, pins, macro placement
 flow. No ECO or metal-change script was written for the mends: they needed a new layout, and release 2.0's flow
 builds it unchanged.
 
-**Release 2.1 has no finished layout yet.** Run r21 lays it out from an empty `build/` at 7dbd8b0; until its record
-is in `runs/`, every layout figure below is release 2.0's, from run r17, and describes release 2.0's RTL.
+**Release 2.1 is not laid out to the end and not signed off.** Run r21, `make final` at eight threads from an empty
+`build/` at 7dbd8b0 (with the ECO fix of fa22d58 from its first ECO round on), placed at +3.8 ps, built the tree at
++9.6 ps and routed with no overflow and no DRC violation at -4.5 ps of setup and -3.8 ps of hold before the ECO
+rounds. It did not reach its final database: the first ECO round's detailed routing ran far longer than in r17, and
+the run ended there. So nothing of release 2.1 has been through `signoff run` beyond the RTL checks (lock, design,
+bench, coverage at 99.3% of lines and 99.2% of branches, mutants at 26 of 30 and 17 of 20, and `signoff --early` on
+r21's placement), and every layout figure below is release 2.0's, from run r17, on release 2.0's RTL. What is left is
+`make signoff` from a checkout of this commit.
 
 ## Release 2.0
 
