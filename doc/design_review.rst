@@ -200,3 +200,60 @@ of ``written`` corrects for a clear still on its way. The locked testbench passe
 only a scratch comparison against the old scoreboard, made outside the project over the twelve runs (209,543 cycles,
 no difference), covers it. A later functional change should add a case in which a group is read back in the cycle
 after its clear.
+
+Release 2.1: reset echoes
+=========================
+
+Release 2.1 echoes each reset into the other domain through a plain two-flop synchronizer instead of one that asserts
+at once. That change of the reset plan was reviewed in the same way, by a reader who had only the requirements and
+the plan's documents, against each reset alone and both together at the minimum length, at any phase and in
+mid-traffic. Its findings are numbered RR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - ``tvalid`` and ``tready`` high, ``core_rst_n`` falls 89 ps before a ``core_clk`` edge, and ``dma_axis_tvalid``
+       falls about 20 ps before the DMA engine samples it. An engine that is not in reset takes half a handshake or
+       goes metastable, and ``resend_valid`` has the same hazard.
+     - serious
+     - The DMA engine and the resend logic must be in reset whenever ``core_rst_n`` is low (*GVRX integration notes*,
+       Resets), and the exceptions table names the path.
+     - None in the block: an integration rule
+   * - RR-2
+     - The minimum-length sum left out the edge at which an echo's clear takes effect: 4 x 0.89 + 4 x 2.48 = 13.5 ns,
+       not 12.6 ns.
+     - minor
+     - The sum counts that edge in both directions. 39.7 ns still covers it 2.9 times, so the length stays.
+     - The documents (*GVRX specification*, Resets)
+   * - RR-3
+     - The specification gave the margin as about three times and the integration notes as about four.
+     - minor
+     - One figure, from the corrected sum.
+     - The documents
+   * - RR-4
+     - ``core_rst_n`` rises 20 ps before an edge, the first stage misses it, and the release comes one edge later than
+       the "two edges" that the interface gave, so a bench written from it fails on correct logic.
+     - minor
+     - Every assertion and release is stated as two or three edges.
+     - The documents. The bench's reset runs were not checked for this.
+   * - RR-5
+     - A 9,000-byte frame still arriving when the core reset's echo releases: the plan did not say whether its
+       remaining beats reach the FIFO without a descriptor.
+     - minor
+     - The packet in flight is dropped to its last beat, also after the release (``rx_align`` goes idle under the
+       echo and takes only a new header).
+     - The documents; no case releases the echo in mid-packet
+   * - RR-6
+     - An ``OP_STREAM`` waits in ``core_fetch`` for a close record while ``rx_rst_n`` falls: the plan did not say
+       whether its settings take effect.
+     - minor
+     - A command that ``core_fetch`` has taken from its read pipeline is completed, and one still in flight is
+       dropped with its halves.
+     - The documents; no case resets in that window

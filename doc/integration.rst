@@ -150,7 +150,11 @@ Resets
 
 Both resets are active low and asynchronous at the pins, and are synchronized inside. Each must be held low for at
 least 16 ``rx_clk`` periods (39.7 ns) with both clocks running. This clears the synchronizers and the FIFO pointers on
-both sides with about four times the margin the design needs.
+both sides with about three times the margin the design needs (*GVRX specification*, Resets).
+
+``dma_axis_tvalid`` and ``resend_valid`` fall as soon as ``core_rst_n`` does, at any phase of ``core_clk``. Hold the
+DMA engine and the resend logic in reset whenever ``core_rst_n`` is low, for example by driving them from the same
+reset, so that neither samples a valid that changes inside its setup window.
 
 The clock controllers have no reset. Hold ``scan_mode`` low from power-up, which forces each controller to pass its
 fast clock. Up to three fast edges are lost while a controller settles, so count the 16 periods of the first reset

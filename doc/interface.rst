@@ -516,21 +516,24 @@ Collisions
 Resets at the ports
 ===================
 
-While ``rx_rst_n`` is low, and until its synchronizer releases two ``rx_clk`` edges after it rises, every MAC beat is
-dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty and the stream map
-and the configuration queue are cleared. The core side sees the reset from two ``core_clk`` edges after ``rx_rst_n``
-falls to two after it rises. There the packet in flight ends as cut, and a packet whose descriptor is still being
-handled is dropped. The DMA and resend ports carry on, and a beat already offered stays
+While ``rx_rst_n`` is low, and until its synchronizer releases two or three ``rx_clk`` edges after it rises, every MAC
+beat is dropped. The first beat after the release is taken as the first beat of a frame. The FIFO is empty and the stream map
+and the configuration queue are cleared. The core side sees the reset from two or three ``core_clk`` edges after
+``rx_rst_n`` falls to two or three after it rises. There the packet in flight ends as cut, a packet whose descriptor
+is still being handled is dropped, and a command that ``core_fetch`` has already taken from its read pipeline is
+completed, while one whose halves are still in flight is dropped with them. The DMA and resend ports carry on, and a beat already offered stays
 valid until it is taken.
 
-While ``core_rst_n`` is low, and until two ``core_clk`` edges after it rises, ``dma_axis_tvalid`` and ``resend_valid``
-are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. Every stream must be configured again with
-``OP_STREAM``. The receive side sees the reset from two ``rx_clk`` edges after ``core_rst_n`` falls to two after it
-rises. In that time the FIFO is empty, so the receive side drops the packet in flight. The stream map is kept, and
+While ``core_rst_n`` is low, and until two or three ``core_clk`` edges after it rises, ``dma_axis_tvalid`` and
+``resend_valid`` are low and ``dma_axis_tready`` and ``resend_ready`` are ignored. Every stream must be configured again with
+``OP_STREAM``. The receive side sees the reset from two or three ``rx_clk`` edges after ``core_rst_n`` falls to two or
+three after it rises. In that time the FIFO is empty, so the receive side drops the packet in flight, to its last
+beat even when that comes after the release. The stream map is kept, and
 the commands in the configuration queue when the receive side sees the reset enter the FIFO after it. A command that
 leaves the queue in the two to three ``rx_clk`` cycles before that is lost with the FIFO's contents.
 
 Each reset must be held low for at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running.
 
 ``dma_axis_tvalid`` and ``resend_valid`` are low from the moment ``core_rst_n`` falls until the core side leaves
-reset, with or without a clock, so no power-up value reaches the DMA engine or the resend port.
+reset, with or without a clock, so no power-up value reaches the DMA engine or the resend port. Because they fall
+at any phase of ``core_clk``, the DMA engine and the resend logic must be in reset whenever ``core_rst_n`` is low.

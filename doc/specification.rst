@@ -390,7 +390,8 @@ Every other register is reset synchronously and active high, because no ASAP7 sc
 An ``rx_clk`` reset alone drops the MAC beats, empties the FIFO and clears the stream map and the configuration queue.
 Its echo in ``core_clk`` clears the FIFO's read side and is passed to ``core_fetch`` (``fifo_clear``) two to three
 ``core_clk`` edges after ``rx_rst_n`` falls. ``core_fetch`` then drops every half in flight,
-closes the packet in flight as cut and drops a packet whose descriptor it is still handling. The stream settings,
+closes the packet in flight as cut and drops a packet whose descriptor it is still handling, while a command that
+it has already taken from the read pipeline is completed. The stream settings,
 contexts, line buffers, tracker and both output ports are kept. A beat already offered on the DMA or resend port stays
 valid until it is taken.
 
@@ -402,12 +403,12 @@ configuration queue before the echo asserts enters the FIFO and is lost with it,
 enter the FIFO after the reset.
 
 The minimum length of each reset follows from the FIFO. The reset's own side clears its pointers at its first edge in
-reset, and the other side when the echo asserts (up to three edges of that side). The cleared pointer must then cross
-the other side's two-flop synchronizer (up to three edges of that side) and reach its registered free or available
-count (one more edge) before that side leaves reset. The slow case is the read pointer cleared by the echo of an
-``rx_clk`` reset and seen on the ``rx_clk`` side: 3 x 0.89 ns + 3 x 2.48 ns + 2.48 ns = 12.6 ns. The release adds two
-more edges in each domain, and every pipeline stage clears at the first edge. Each reset must therefore be held low for
-at least 16 ``rx_clk`` periods (39.7 ns) with both clocks running, which covers that path about three times. At power-up the clock
+reset, and the other side at the edge after its echo asserts (up to four edges of that side). The cleared pointer must
+then cross the other side's two-flop synchronizer (up to three edges of that side) and reach its registered free or
+available count (one more edge) before that side leaves reset. The slow case is a pointer cleared by an echo, in
+either direction: 4 x 0.89 ns + 4 x 2.48 ns = 13.5 ns. The release adds two or three more edges in each domain, and
+every pipeline stage clears at the first edge. Each reset must therefore be held low for at least 16 ``rx_clk``
+periods (39.7 ns) with both clocks running, which covers that path about three times (2.9). At power-up the clock
 controllers lose up to three fast edges (see Clocking), so the 16 periods count from the time both clocks run with
 ``scan_mode`` low.
 
@@ -950,7 +951,8 @@ that a false path is really false, which the last column covers.
      - Sign-off's crossing check finds every path from the two reset pins ending at a ``gvrx_reset_sync`` or at the
        first stage of an echo's ``gvrx_sync`` in ``func`` and ``capture``. Each ``gvrx_reset_sync`` asserts at once
        into its own domain, whose registers its reset clears whole; the echoes assert and release through their
-       two flops. It does not search ``shift``. The testbench's reset runs and
+       two flops. The one path to the ports, ``core_rst_n``'s clear of ``dma_axis_tvalid`` and ``resend_valid``,
+       reaches receivers that must be in reset with it (*GVRX integration notes*, Resets). It does not search ``shift``. The testbench's reset runs and
        ``scripts/reset_xsim.py`` cover the release.
    * - ``set_false_path -hold -from`` ``core_rst_n`` and ``rx_rst_n``
      - all

@@ -1,10 +1,10 @@
-=====================================================
-r21: release 2.1, four RTL defects mended and laid out
-=====================================================
+=========================================
+r21: release 2.1, four RTL defects mended
+=========================================
 
-Release 2.1 mends four defects of release 2.0's RTL and lays the result out once, from an empty ``build/``. r19 and
-r20 were stopped at global routing and at placement, on a timing loss that the first form of the line-65,535 limit
-put on the residue loop. r21 is the layout of the release.
+Release 2.1 mends four defects of release 2.0's RTL, to be laid out once from an empty ``build/``. r19 and r20 were
+stopped at global routing and at placement, on a timing loss that the first forms of the line-65,535 limit put on the
+residue loop. r21 is the release's layout, which was routed but did not reach its final database (see r21 below).
 
 Defects and mends
 =================
