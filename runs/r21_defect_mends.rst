@@ -172,9 +172,10 @@ buffers, and its detailed routing hit a pin without an access point:
    [ERROR DRT-1231] Pin u_unpack.pixel_data\[241\]$_DFF_P_/SE does not have access point
    Routing again without the wiring of u_unpack.pixel_data\[241\]$_DFF_P_'s nets, after DRT-1231 at u_unpack.pixel_data\[241\]$_DFF_P_/SE
 
-The second detailed routing started with 10,566 violations and was still in its second iteration (11,152) more than an
-hour after the round began, against 20 to 30 minutes for a round in r17. The run had not reached the second ECO round,
-the feed stage, the fourth round or the final database when the session ended.
+The second detailed routing started with 10,566 violations, had 2,242 left in its third iteration about 90 minutes
+after the round began (against 20 to 30 minutes for a round in r17), and was stopped there, because the routing
+repair, two more ECO rounds, the feed stage and the final views could not end in the time left. The run did not reach
+its final database. Why this round's routing started from so many violations was not traced.
 
 Not run on release 2.1: every layout check of ``signoff run`` (timing in every mode and corner, gate simulations,
 equivalence, crossings, power, IR drop, DRC, LVS and the rest), the own checks on a final layout (scan shift, the

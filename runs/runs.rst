@@ -219,7 +219,7 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 8,547
      - 50.1%
    * - r21
-     - Release 2.1 (7dbd8b0, ECO fix fa22d58) from an empty build: routed; the first ECO round's detailed routing had not ended when the session did
+     - Release 2.1 (7dbd8b0, ECO fix fa22d58) from an empty build: routed; stopped in the first ECO round's detailed routing
      - -4.5 (routed)
      - 
      - -9.6

@@ -37,8 +37,9 @@ builds it unchanged.
 **Release 2.1 is not laid out to the end and not signed off.** Run r21, `make final` at eight threads from an empty
 `build/` at 7dbd8b0 (with the ECO fix of fa22d58 from its first ECO round on), placed at +3.8 ps, built the tree at
 +9.6 ps and routed with no overflow and no DRC violation at -4.5 ps of setup and -3.8 ps of hold before the ECO
-rounds. It did not reach its final database: the first ECO round's detailed routing ran far longer than in r17, and
-the run ended there. So nothing of release 2.1 has been through `signoff run` beyond the RTL checks (lock, design,
+rounds. It did not reach its final database: the first ECO round's detailed routing ran far longer than in r17 (over
+80 minutes against 20 to 30), and the run was stopped there, since the rounds left could not end within the time
+available. So nothing of release 2.1 has been through `signoff run` beyond the RTL checks (lock, design,
 bench, coverage at 99.3% of lines and 99.2% of branches, mutants at 26 of 30 and 17 of 20, and `signoff --early` on
 r21's placement), and every layout figure below is release 2.0's, from run r17, on release 2.0's RTL. What is left is
 `make signoff` from a checkout of this commit.
