@@ -231,13 +231,12 @@ is big-endian and must hold at least the 8 bytes below.
 
 Other opcodes are ignored. An ``OP_STREAM`` frame whose settings are out of range is bad and is dropped whole. Its
 settings are out of range when the format code is 5 to 7, the line width is below 16, or the payload bytes per packet
-(all 16 bits of bytes 6-7) are below 2 or above 9,000. Bits 7:3 of byte 2 are ignored.
+(all 16 bits of bytes 6-7) are below 2 or above 9,000. Such a frame changes no setting and does not reset its stream,
+so a stream that was valid before it keeps its settings and its packets are unpacked as before, and a stream that
+never had valid settings stays not valid and its packets stay dropped.
 
-Bits 7:5 of byte 1, bits 7:1 of ``OP_MAP``'s byte 2 and the bytes shown as 0 are ignored. Such a frame changes no setting
-and does not reset its stream, so a stream that was valid before it keeps its settings and its packets are unpacked as
-before, and a stream that never had valid settings stays not valid and its packets stay dropped. Release 1.1 took
-such a frame: codes 5 to 7 unpacked as Mono8, and the width and payload were taken as they came, with the payload cut
-to its low 14 bits. This rule is new in release 1.2.
+Bits 7:5 of byte 1, bits 7:3 of ``OP_STREAM``'s byte 2, bits 7:1 of ``OP_MAP``'s byte 2 and the bytes shown as 0 are
+ignored.
 
 The line width sets how fast a stream drains. A line leaves in ceil(w / 16) DMA beats, however few of the last
 beat's slots are valid, and on short lines the DMA port gives about 0.7 beats a cycle, so Mono8 lines of 17 pixels

@@ -1197,8 +1197,8 @@ first output burst, up to and including the beat that holds its last pixel, divi
 those two beats. Starting at the end of the first output burst leaves out the latency from the first receive beat to
 the first DMA beat. Nothing inside the design is counted, so the same figure is measured on the netlists. The bound is
 15.57 pixels a cycle at 1,464 bytes, and the goal is 15.2. The peak run sends three bursts of six 1,464-byte Mono8
-packets on 976-pixel lines with ``rx_clk`` at 1.6 ns, the payload frames of a burst back to back with no idle
-``rx_clk`` cycle between them, and measures 15.37 (25,968 pixels in 1,689 cycles). ``scripts/peak_rate.py`` also
+packets on 976-pixel lines with ``rx_clk`` at 1.6 ns. Each leader is followed by 24 idle ``rx_clk`` cycles, and the
+payload frames of a burst then come back to back with no idle cycle between them. The run measures 15.37 (25,968 pixels in 1,689 cycles). ``scripts/peak_rate.py`` also
 binds a probe into the design and checks that the port figure is within 1% of the rate over the cycles in which the
 FIFO holds data (15.36).
 
@@ -1227,7 +1227,7 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
      - Sustained traffic at both nominal clocks, all formats and several streams. Gives the activity for power.
    * - ``peak``
      - Three bursts of six back-to-back 1,464-byte Mono8 frames (no idle cycle between them) on 976-pixel lines with
-       ``rx_clk`` at 1.6 ns, staying below FIFO full, then a gap. Prints ``FIGURE pixels_per_cycle``, the peak rate as defined above.
+       ``rx_clk`` at 1.6 ns, each after its leader and 24 idle ``rx_clk`` cycles, staying below FIFO full, then a gap. Prints ``FIGURE pixels_per_cycle``, the peak rate as defined above.
    * - ``formats``
      - Back-to-back packets of one stream in every format, with payloads that are not a multiple of the pixel size.
    * - ``gaps``
