@@ -1169,6 +1169,12 @@ it. Before the tree, each gate is cloned once for every location cluster of up t
 the cluster's middle, and sized to ``ICGx5p33DC``, ``ICGx6p67DC`` or ``ICGx8DC`` by load. The ECO gives the far half
 of a gated net longer than 50 um a copy of its gate. Insertion and skew are measured through the gates.
 
+After the last ECO round, each leaf buffer is sized to its load, from ``BUFx4f`` up to its size from the tree stage,
+so that its clock pins see at most 45 ps of slew at SS. A leaf buffer keeps its size when a path from or to one of
+its registers would otherwise end with less than 5 ps of setup slack at SS or 9 ps of hold slack at FF. A register
+that launches a path with less than 5 ps of setup slack, and has at least 100 ps at its own inputs, is clocked from
+its leaf buffer's input net instead.
+
 FIFO depth
 ----------
 

@@ -10,9 +10,10 @@ INPUTS_eco2  = $(FLOW_DIR)/eco_route.odb flow/scripts/eco.tcl flow/scripts/eco_r
 INPUTS_eco3  = $(FLOW_DIR)/eco2.odb flow/scripts/eco.tcl flow/scripts/eco_round.sh $(SESSION)
 INPUTS_feed  = $(FLOW_DIR)/eco3.odb flow/scripts/clock_feed.tcl $(SESSION)
 INPUTS_eco4  = $(FLOW_DIR)/feed.odb flow/scripts/eco.tcl flow/scripts/eco_round.sh $(SESSION)
-INPUTS_final = $(FLOW_DIR)/eco4.odb flow/scripts/final.tcl $(SESSION)
+INPUTS_trim  = $(FLOW_DIR)/eco4.odb flow/scripts/trim.tcl flow/scripts/trim_round.sh $(SESSION)
+INPUTS_final = $(FLOW_DIR)/trim.odb flow/scripts/final.tcl $(SESSION)
 
-BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed eco4 final
+BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed eco4 trim final
 
 .PHONY: $(BACKEND_STAGES)
 cts:   $(FLOW_DIR)/cts.odb
@@ -23,6 +24,7 @@ eco2: $(FLOW_DIR)/eco2.odb
 eco3: $(FLOW_DIR)/eco3.odb
 feed: $(FLOW_DIR)/feed.odb
 eco4: $(FLOW_DIR)/eco4.odb
+trim: $(FLOW_DIR)/trim.odb
 final: $(FLOW_DIR)/final.gds
 
 # Order the hashing after the stage that makes each input
@@ -34,7 +36,8 @@ $(FLOW_DIR)/eco2.inputs: $(FLOW_DIR)/eco_route.odb
 $(FLOW_DIR)/eco3.inputs: $(FLOW_DIR)/eco2.odb
 $(FLOW_DIR)/feed.inputs: $(FLOW_DIR)/eco3.odb
 $(FLOW_DIR)/eco4.inputs: $(FLOW_DIR)/feed.odb
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/eco4.odb
+$(FLOW_DIR)/trim.inputs: $(FLOW_DIR)/eco4.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/trim.odb
 
 # Run each stage
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
@@ -78,6 +81,13 @@ $(FLOW_DIR)/feed.odb: $(FLOW_DIR)/feed.inputs
 $(FLOW_DIR)/eco4.odb: $(FLOW_DIR)/eco4.inputs
 	@echo "Running fourth timing ECO"
 	FLOW_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" bash flow/scripts/eco_round.sh feed eco4
+
+# Clock the worst setup paths' launching registers early, size the leaf buffers to their loads and repair hold
+# In r22 the setup misses at SS all came from one register on a late leaf, and 63 core leaf buffers, BUFx12 at the
+# smallest, drove six registers or fewer.
+$(FLOW_DIR)/trim.odb: $(FLOW_DIR)/trim.inputs
+	@echo "Running clock trim"
+	FLOW_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" bash flow/scripts/trim_round.sh
 
 # Write the final database, GDS, netlist, SPEF and LEF
 # The timing views are written by make handoff, which times the ports against the clock pins.
