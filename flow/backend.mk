@@ -11,9 +11,10 @@ INPUTS_eco3  = $(FLOW_DIR)/eco2.odb flow/scripts/eco.tcl flow/scripts/eco_round.
 INPUTS_feed  = $(FLOW_DIR)/eco3.odb flow/scripts/clock_feed.tcl $(SESSION)
 INPUTS_eco4  = $(FLOW_DIR)/feed.odb flow/scripts/eco.tcl flow/scripts/eco_round.sh $(SESSION)
 INPUTS_trim  = $(FLOW_DIR)/eco4.odb flow/scripts/trim.tcl flow/scripts/trim_round.sh $(SESSION)
-INPUTS_final = $(FLOW_DIR)/trim.odb flow/scripts/final.tcl $(SESSION)
+INPUTS_mend  = $(FLOW_DIR)/trim.odb flow/scripts/mend.tcl $(SESSION)
+INPUTS_final = $(FLOW_DIR)/mend.odb flow/scripts/final.tcl $(SESSION)
 
-BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed eco4 trim final
+BACKEND_STAGES = cts route eco eco_route eco2 eco3 feed eco4 trim mend final
 
 .PHONY: $(BACKEND_STAGES)
 cts:   $(FLOW_DIR)/cts.odb
@@ -25,6 +26,7 @@ eco3: $(FLOW_DIR)/eco3.odb
 feed: $(FLOW_DIR)/feed.odb
 eco4: $(FLOW_DIR)/eco4.odb
 trim: $(FLOW_DIR)/trim.odb
+mend: $(FLOW_DIR)/mend.odb
 final: $(FLOW_DIR)/final.gds
 
 # Order the hashing after the stage that makes each input
@@ -37,7 +39,8 @@ $(FLOW_DIR)/eco3.inputs: $(FLOW_DIR)/eco2.odb
 $(FLOW_DIR)/feed.inputs: $(FLOW_DIR)/eco3.odb
 $(FLOW_DIR)/eco4.inputs: $(FLOW_DIR)/feed.odb
 $(FLOW_DIR)/trim.inputs: $(FLOW_DIR)/eco4.odb
-$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/trim.odb
+$(FLOW_DIR)/mend.inputs: $(FLOW_DIR)/trim.odb
+$(FLOW_DIR)/final.inputs: $(FLOW_DIR)/mend.odb
 
 # Run each stage
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
@@ -88,6 +91,11 @@ $(FLOW_DIR)/eco4.odb: $(FLOW_DIR)/eco4.inputs
 $(FLOW_DIR)/trim.odb: $(FLOW_DIR)/trim.inputs
 	@echo "Running clock trim"
 	FLOW_DIR=$(FLOW_DIR) OPENROAD="$(OPENROAD)" bash flow/scripts/trim_round.sh
+
+# Route again the nets whose vias break a cut rule that the cells' LEF does not show
+$(FLOW_DIR)/mend.odb: $(FLOW_DIR)/mend.inputs
+	@echo "Running via mend"
+	FLOW_DIR=$(FLOW_DIR) $(OPENROAD) flow/scripts/mend.tcl 2>&1 | tee $(FLOW_DIR)/mend.log | grep "^Net \|^Gate \|Number of violations\|^stage "
 
 # Write the final database, GDS, netlist, SPEF and LEF
 # The timing views are written by make handoff, which times the ports against the clock pins.

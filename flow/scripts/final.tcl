@@ -4,7 +4,7 @@ source flow/scripts/settings.tcl
 
 # Open the routed design without constraints, which are read once the parasitics are in
 source flow/scripts/open.tcl
-read_db $flow_dir/trim.odb
+read_db $flow_dir/mend.odb
 set block [ord::get_db_block]
 
 # Write the database, netlist, DEF and abstract before extraction, which drops the router's patches
