@@ -242,81 +242,104 @@ The line width sets how fast a stream drains. A line leaves in ceil(w / 16) DMA 
 beat's slots are valid, and on short lines the DMA port gives about 0.7 beats a cycle, so Mono8 lines of 17 pixels
 leave at about 5.8 pixels a cycle and lines of 33 pixels at about 8.1, while the MAC brings 11.5 bytes a cycle at
 100 Gb/s. A packet that arrives faster than its stream drains, for longer than the FIFO covers, is cut, and so is
-every resent copy of it, so its frame never completes. The widths just above a multiple of 16 are the slow ones. The
-table gives, for a lone packet at 100 Gb/s with ``dma_axis_tready`` high, the longest packet up to which every length
-is taken whole, for each measured width that cuts a packet of 9,000 bytes or less. Of the other measured widths,
-Mono8 16, 27 to 32, 42 to 48, 60, 63, 64, 72, 80, 96, 97, 112, 128 and 129 and Mono12p 16, 24 and 32 took 9,000
-bytes whole. Mono8 widths 51, 53 to 55, 57 to 59, 61, 62, 66 to 71, 73 to 79, 82 to 95, 98 to 111 and 114 to 127,
-and Mono12p widths other than 16, 20, 24 and 32, were not measured.
+every resent copy of it, so its frame never completes. Just above the longest length that is taken whole, either the
+packet is cut or the trailer right behind it is dropped, so the frame does not end.
+
+The table gives, for a lone packet at 100 Gb/s with ``dma_axis_tready`` high, a payload length up to which every
+packet and its trailer are taken whole. It holds at any phase between the clocks, for headers of 50 to 106 bytes (VLAN
+tag, IPv4 options and extended GVSP header) and with or without idle beats. A row's figure holds for every width in
+its range, and Bayer formats behave as the Mono format of their depth. These widths take 9,000 bytes whole:
+
+* Mono8: 16, 27 to 32, 42 to 48, 55, 57 to 64, 68 to 80, 83 to 112, 114, and 116 and above.
+* Mono10p: 16, 23 to 32, and 36 and above.
+* Mono12p, Mono10Packed and Mono12Packed: 16, and 21 and above.
 
 .. list-table:: Longest packet taken whole at 100 Gb/s (bytes)
    :header-rows: 1
-   :widths: 20 30 20 30
+   :widths: 22 26 26 26
 
    * - Width
      - Mono8
-     - Width
-     - Mono8
+     - Mono10p
+     - 12-bit formats
    * - 17
-     - 1,792
-     - 35
-     - 3,552
+     - 1,600
+     - 2,112
+     - 3,072
    * - 18
-     - 1,952
-     - 36
-     - 3,904
+     - 1,728
+     - 2,432
+     - 4,096
    * - 19
-     - 2,080
-     - 37
-     - 4,064
-   * - 20
-     - 2,144 (Mono12p 8,608)
-     - 38
-     - 5,088
-   * - 21
-     - 2,304
-     - 39
-     - 5,088
-   * - 22
+     - 1,856
      - 2,816
-     - 40
-     - 6,656
-   * - 23
-     - 3,008
-     - 41
-     - 8,704
-   * - 24
-     - 3,616
-     - 49
-     - 3,424
-   * - 25
-     - 4,352
-     - 50
-     - 3,712
-   * - 26
-     - 4,640
-     - 52
-     - 4,672
-   * - 33
-     - 2,912
-     - 56
-     - 7,552
-   * - 34
-     - 3,040
-     - 65
-     - 4,832
-   * -
-     -
-     - 81
-     - 8,416
-   * -
-     -
-     - 113
-     - 7,712
+     - 5,248
+   * - 20
+     - 1,920
+     - 3,200
+     - 8,384
+   * - 21 to 22
+     - 2,112
+     - 4,288
+     - 9,000
+   * - 23 to 24
+     - 2,752
+     - 9,000
+     - 9,000
+   * - 25 to 26
+     - 4,032
+     - 9,000
+     - 9,000
+   * - 33 to 34
+     - 2,688
+     - 4,416
+     - 9,000
+   * - 35 to 36
+     - 3,392
+     - 5,760
+     - 9,000
+   * - 37 to 39
+     - 3,840
+     - 9,000
+     - 9,000
+   * - 40 to 41
+     - 6,400
+     - 9,000
+     - 9,000
+   * - 49 to 52
+     - 3,200
+     - 9,000
+     - 9,000
+   * - 53 to 54
+     - 4,992
+     - 9,000
+     - 9,000
+   * - 56
+     - 7,360
+     - 9,000
+     - 9,000
+   * - 65 to 66
+     - 4,608
+     - 9,000
+     - 9,000
+   * - 67
+     - 6,848
+     - 9,000
+     - 9,000
+   * - 81 to 82
+     - 7,808
+     - 9,000
+     - 9,000
+   * - 113 to 115
+     - 6,848
+     - 9,000
+     - 9,000
 
-Just above each figure the trailer, which arrives right behind the packet, is dropped instead, and a few lengths
-above that are taken whole again before every longer packet is cut, so plan with the figures in the table. They were
-measured by ``scripts/short_lines.py`` on the RTL of release 2.1, in steps of 8 bytes (run record r21).
+Each figure is the longest length that every measured condition took whole, less a margin of 192 bytes for
+conditions that the measurement did not meet, rounded down to 64 bytes. Widths above 192 in Mono8, 128 in Mono10p
+and 96 in the 12-bit formats were measured only at samples. The figures were measured by
+``scripts/short_lines.py`` on the RTL of release 2.1. The run record *Short lines at 100 Gb/s* gives the measured
+lengths, derives the margin and lists the widths that were sampled rather than measured one by one.
 
 When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that
 finds the queue full is dropped, and you must wait for the queue to drain before sending more than four configuration

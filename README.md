@@ -284,9 +284,9 @@ check sees it fail.
 (`scripts/hold_buffers.tcl`). For run records, `scripts/worst_paths.tcl` lists the worst endpoints of a mode at a
 corner and `scripts/ir_map.py` draws sign-off's static IR drop as a small picture.
 
-Two measurements for the documents are run by hand and are not part of CI. `scripts/short_lines.py` finds, for short
-Mono8 and Mono12p lines, which lengths of a lone packet at the full MAC rate are taken whole, and the DMA beats and
-pixel rate per line. `scripts/config_window.py` sweeps the idle gap between a configuration frame and the next packet
+Two measurements for the documents are run by hand and are not part of CI. `scripts/short_lines.py` finds, for every
+pixel format and line width that can cut a packet, the longest lone packet at the full MAC rate that is taken whole
+at random clock phases, header lengths and idle beats, and the DMA beats and pixel rate per line. `scripts/config_window.py` sweeps the idle gap between a configuration frame and the next packet
 of a configured stream and reports the gaps at which that packet is dropped. Both build the unchanged testbench with
 Verilator under `build/` and fail on any bench output that they cannot read.
 
