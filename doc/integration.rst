@@ -404,7 +404,7 @@ The chains are ordered by clock leaf after the clock tree is built, so consecuti
 Measured figures
 ================
 
-All figures below are for release 2.1, from run r22 on its final layout. Timing, clock arrival, IR drop and power come
+All figures below are for release 2.1, from run r23 on its final layout. Timing, clock arrival, IR drop and power come
 from ``signoff run``, insertion and skew from ``scripts/clock_report.tcl``, the ``scan_en`` bound from
 ``scripts/scan_enable_timing.tcl``, the chains from ``scripts/check_design.py``, and the capture pulses from
 ``tests/occ/run.sh`` on both controllers cut from the final netlist with SDF at SS and FF. Release 2.0's figures (run
@@ -420,57 +420,57 @@ r17) are in its own commit, e6a320a, and release 1.2's (run r13) in 132cb42.
      - Run
    * - Setup slack, SS, ``func`` and ``capture``
      - 0 ps
-     - -8.8 ps (missed: four ``u_core_fetch.cur_rem`` endpoints, 23.2 ps in all)
-     - r22
+     - +9.2 ps
+     - r23
    * - Setup slack, SS, ``shift``
      - 0 ps
      - +716.8 ps
-     - r22
+     - r23
    * - Hold slack, FF, every mode
      - 0 ps
-     - +8.1 ps
-     - r22
+     - +6.2 ps
+     - r23
    * - ``core_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 326.1 to 398.8 ps at SS (over the limit), 236.2 to 303.7 ps at FF
-     - r22
+     - 323.3 to 393.8 ps at SS (over the limit), 233.1 to 297.9 ps at FF
+     - r23
    * - ``rx_clk`` insertion, ``func`` and ``capture``
      - 350 ps
-     - 196.0 to 233.8 ps at SS, 129.3 to 164.5 ps at FF
-     - r22
+     - 195.4 to 233.7 ps at SS, 128.6 to 164.8 ps at FF
+     - r23
    * - Skew, ``core_clk`` and ``rx_clk``
      - 80 ps
-     - 72.7 and 37.8 ps at SS, 67.5 and 35.2 ps at FF
-     - r22
+     - 70.5 and 38.3 ps at SS, 64.8 and 36.2 ps at FF
+     - r23
    * - Clock slew at the register clock pins, TT
      - 60 ps
-     - 54.1 ps (inside the tree, at a branch buffer's input, up to 154.6 ps at FF)
-     - r22
+     - 54.2 ps
+     - r23
    * - Mean clock arrival at the registers, ``core_clk`` and ``rx_clk``, ``func``
      - 
-     - 325.2 and 193.3 ps at SS, 238.8 and 131.9 ps at FF
-     - r22
+     - 324.8 and 192.7 ps at SS, 238.2 and 131.2 ps at FF
+     - r23
    * - ``scan_en`` to every SE pin, clock gates included, SS
      - 1,777.78 ps
-     - 991.8 ps slack
-     - r22
+     - 992.5 ps slack
+     - r23
    * - First capture pulse after the ``scan_en`` fall, SS
      - 
      - 3.18 to 4.08 ``core_clk`` and 3.06 to 4.03 ``rx_clk`` periods, two pulses in each of 16 captures per controller
-     - r22
+     - r23
    * - Scan chains
      - 32, within 10%
      - 25 on ``core_clk`` (344 to 345 flops), 7 on ``rx_clk`` (349 to 350)
-     - r22
+     - r23
    * - Static IR drop
      - 3% per rail
-     - 2.21% on the worse rail (15.4 mV) (estimate)
-     - r22
+     - 2.20% on the worse rail (15.4 mV) (estimate)
+     - r23
    * - Power on the sustained workload, TT
      - 95.2 mW (goal)
-     - 104.28 mW, of which 81.9 mW in the memories by their Liberty and specified power (estimate)
-     - r22
+     - 103.13 mW, of which 81.9 mW in the memories by their Liberty and specified power (estimate)
+     - r23
    * - Utilization (cells, taps and macros over the core)
      - 54%
-     - 51.2%
-     - r22
+     - 51.1%
+     - r23

@@ -238,3 +238,13 @@ are with ideal clocks and placement parasitics. Hold is at the fast corner. Area
      - 0 (sign-off)
      - 8,857
      - 51.2%
+   * - r23
+     - r22's build through the fourth ECO round, then the clock trim (32d98ba) and via mend (3b56b58) stages, GDS, sign-off (power goal listed), views
+     - +9.2
+     - +869.4
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 8,837
+     - 51.1%

@@ -1,19 +1,19 @@
 name,figure,value
 gvrx,bench_cycles,13342
 gvrx,bench_pixels_per_cycle,15.37
-gvrx,cell_area_um2,8856.97
+gvrx,cell_area_um2,8836.73
 gvrx,core_area_um2,30338.1
 gvrx,die_area_um2,31903.4
 gvrx,excepted_endpoints,352
 gvrx,exceptions,16
-gvrx,hold_slack_ns,0.008086
+gvrx,hold_slack_ns,0.006164
 gvrx,max_delays_ns,0.88889
 gvrx,period_ns,0.88889
-gvrx,power_mw,104.284
-gvrx,setup_slack_ns,-0.008816
+gvrx,power_mw,103.132
+gvrx,setup_slack_ns,0.009164
 gvrx,synth_cells,57011
 gvrx,timed_endpoints,71248
-gvrx,wire_length_um,449753
+gvrx,wire_length_um,449793
 gvrx_eco1,bench_cycles,13342
 gvrx_eco1,bench_pixels_per_cycle,15.37
 gvrx_eco1,cell_area_um2,9429.57

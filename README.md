@@ -8,9 +8,9 @@ buffers and drains them to the DMA engine as 256-bit AXI4-Stream. Lost packets a
 port and placed by their packet ID when they come back. It is built in ASAP7 as one flat level, `gvrx`, with 14 SRAM
 macros and an on-chip clock controller per fast clock for scan shift and at-speed capture.
 
-![GVRX release 2.1 layout, 220 x 138 um core](runs/r22_final.png)
+![GVRX release 2.1 layout, 220 x 138 um core](runs/r23_final.png)
 
-Release 2.1's layout from run r22: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
+Release 2.1's layout from run r23: rx side blue, payload FIFO light blue, `core_fetch` orange, `unpack` red, `compact`
 purple, line buffers and `dma_out` green, macros dark grey, cells whose names synthesis flattened light grey, clock
 gates as yellow squares.
 
@@ -31,29 +31,33 @@ Release 2.1 mends four defects of release 2.0's RTL and lays the block out again
 
 The testbench gains a case for each defect, and each fails on release 2.0's RTL. The function at
 every port is otherwise release 2.0's, as are the outline, pins, macro placement, power grid, clock gates, tree and
-flow, but for two changes to the ECO rounds: after the router stops on a pin without an access point (DRT-1231) a
-round routes again in a new session, and a repair that stops on RSZ-0074 keeps its changes. No ECO or metal-change
-script was written for the mends: they needed a new layout.
+flow, with these changes:
 
-**Release 2.1 is laid out but not signed off.** Run r22, `make final JOBS=8` from an empty `build/` at fc734fe
-with the final views written at 553ecd8 (`runs/r21_defect_mends.rst`), reached its final database, and `signoff run
---record` on it ended in SIGNOFF FAIL with 26 groups passed:
+* After the router stops on a pin without an access point (DRT-1231), an ECO round routes again in a new session, and
+  a repair that stops on RSZ-0074 keeps its changes.
+* A trim stage after the fourth ECO round (`flow/scripts/trim.tcl`) clocks a register that launches a path under
+  5 ps of setup slack from its leaf buffer's input net, where its own inputs have 100 ps to spare, and sizes each leaf
+  buffer to its load, from BUFx4f up, under 45 ps of clock-pin slew at SS and while every path through its registers
+  keeps 5 ps of setup and 9 ps of hold. It then repairs hold and routes the changed nets.
+* A mend stage (`flow/scripts/mend.tcl`) moves one rx port gate by a site and routes its nets again, because the
+  trimmed layout's clock via on its CLK pin broke V1.S.2 against a V1 cut inside the cell that its LEF does not show.
 
-* Setup at SS misses by 8.8 ps in `func` and `capture` on the residue loop, from `u_payload_fifo.high_selected` to
-  four `u_core_fetch.cur_rem` registers (23.2 ps in all). From the second ECO round on, every setup repair stopped
-  with the router tool's RSZ-0074, and the slack that the repairs estimated did not hold once routed. The rounds now
-  keep what such a repair did and go on to the hold repair. A fifth round with only the moves that avoid the error
-  stopped in global routing (GRT-0116) and was dropped.
-* `faults` failed only on the pending row of the `far_clock_pin` fault, which now fails on its own, since core skew
-  is within 80 ps; the row is removed for the next sign-off.
-* Power is 104.28 mW on the workload against the 95.2 mW goal (listed, as in release 2.0).
+No ECO or metal-change script was written for the mends: they needed a new layout.
 
-Hold (+8.1 ps at FF, above the 6 ps kept for flat timing), setup in `shift`, the clock-gating checks, slew, clock slew
-at TT (54.1 ps), DRC, LVS, routing, IR drop, equivalence, the gate simulations, coverage and the mutants (26 of 30,
-17 of 20) passed. Of the own checks, `scripts/clock_report.tcl` fails on `core_clk` insertion, 398.8 ps at SS
-against 350 ps at a payload FIFO memory's read clock pin (listed); every other own check passed, and `make handoff`
-built and read back every view. What is left is setup on the residue loop (the run record names where the next
-attempt belongs), the insertion delay and the power goal.
+**Release 2.1 is laid out but not signed off, on the power goal alone.** Run r23 continues r22's build (`make final
+JOBS=8` from an empty `build/` at fc734fe, final views then written at 553ecd8) from its fourth ECO round through the
+trim and mend stages and the final views (`runs/r23_clock_trim.rst`, `runs/r21_defect_mends.rst` for r22). `signoff
+run --record` on it ended in SIGNOFF OPEN with 28 groups passed and one open item: power is 103.13 mW on the workload
+against the 95.2 mW goal (listed), below release 2.0's 103.72 mW. Setup is +9.2 ps at SS in `func` and `capture` and
++716.8 ps in `shift`, hold +6.2 ps at FF (the 6 ps kept for flat timing, with 0.2 ps to spare), and the clock-gating
+checks, slew, clock slew at TT (54.2 ps), DRC, LVS, routing, IR drop, equivalence, the gate simulations, faults,
+coverage and the mutants (26 of 30, 17 of 20) passed. Of the own checks, `scripts/clock_report.tcl` fails on
+`core_clk` insertion, 393.8 ps at SS against 350 ps at a payload FIFO memory's read clock pin (listed); every other
+own check passed, and `make handoff` built and read back every view.
+
+r22, the same build without the two new stages, had missed setup at SS by 8.8 ps (every miss from
+`u_payload_fifo.high_selected`, on a leaf 94 ps later than its capturing registers' gate) and drawn 104.28 mW, 0.38 mW
+of the rise over release 2.0 in the tree's leaf buffers, many of which drove a handful of registers as BUFx12.
 
 ## Release 2.0
 
@@ -110,42 +114,42 @@ Power on the sustained workload at TT, by `make power_breakdown`, which agrees w
 | Total (sign-off's `power_mw`) | 112.03 | 106.38 | 103.72 |
 ## Targets and results
 
-| Target (specification) | Limit | Release 2.1 (r22) | Release 2.0 (r17) |
+| Target (specification) | Limit | Release 2.1 (r23) | Release 2.0 (r17) |
 |---|---|---|---|
-| Setup, SS, every mode | 0 ps slack | -8.8 ps in `func` and `capture` (missed), +716.8 ps in `shift`, sign-off | +8.0 ps in `func` and `capture`, +717.7 ps in `shift`, sign-off |
-| Hold, SS and FF, every mode | 0 ps slack, 6 ps kept at FF for flat timing | +8.1 ps at FF, sign-off | +9.0 ps at FF, sign-off |
+| Setup, SS, every mode | 0 ps slack | +9.2 ps in `func` and `capture`, +716.8 ps in `shift`, sign-off | +8.0 ps in `func` and `capture`, +717.7 ps in `shift`, sign-off |
+| Hold, SS and FF, every mode | 0 ps slack, 6 ps kept at FF for flat timing | +6.2 ps at FF, sign-off | +9.0 ps at FF, sign-off |
 | Clock-gating checks, every mode and corner | 0 ps slack | passed in sign-off's slack check; placed enables 28.8 ps at worst with the gate clock 50 ps early | passed in sign-off's slack check; placed enables 31.3 ps at worst with the gate clock 50 ps early (margin about 30 ps) |
-| Insertion delay per fast clock, every mode | 350 ps | core 398.8 ps (over), rx 233.8 ps at SS; 303.7 and 164.5 ps at FF | core 409.7 ps (over), rx 248.9 ps at SS; 310.1 and 180.9 ps at FF |
-| Skew per domain, every mode | 80 ps | core 72.7 ps, rx 37.8 ps at SS; 67.5 and 35.2 ps at FF | core 91.7 ps (over), rx 60.4 ps at SS; 91.0 (over) and 56.1 ps at FF |
-| Clock slew at TT (sign-off) | 60 ps | 54.1 ps | 59.9 ps, no pin over |
-| Utilization in a 1.6:1 core | 54% | 51.2% routed | 51.1% routed |
-| SLVT share | 35% of cells | 6.3% | 6.9% |
+| Insertion delay per fast clock, every mode | 350 ps | core 393.8 ps (over), rx 233.7 ps at SS; 297.9 and 164.8 ps at FF | core 409.7 ps (over), rx 248.9 ps at SS; 310.1 and 180.9 ps at FF |
+| Skew per domain, every mode | 80 ps | core 70.5 ps, rx 38.3 ps at SS; 64.8 and 36.2 ps at FF | core 91.7 ps (over), rx 60.4 ps at SS; 91.0 (over) and 56.1 ps at FF |
+| Clock slew at TT (sign-off) | 60 ps | 54.2 ps | 59.9 ps, no pin over |
+| Utilization in a 1.6:1 core | 54% | 51.1% routed | 51.1% routed |
+| SLVT share | 35% of cells | 7.4% | 6.9% |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| Static IR drop per rail | 3% | 2.21% on the worse rail (estimate) | 2.21% on the worse rail (estimate, memories at their specified power) |
+| Static IR drop per rail | 3% | 2.20% on the worse rail (estimate) | 2.21% on the worse rail (estimate, memories at their specified power) |
 | Scan chains | 32, lengths within 10% | 32, 344 to 350 flops; shift simulation passes | 32, 343 to 350 flops; shift simulation passes |
-| `scan_en` to every SE pin, SS | 1,777.78 ps | 991.8 ps of slack | 879.8 ps of slack, the gates' SE pins included |
+| `scan_en` to every SE pin, SS | 1,777.78 ps | 992.5 ps of slack | 879.8 ps of slack, the gates' SE pins included |
 | FIFO read to line-buffer write | 12 `core_clk` cycles | 10, and 12 for a hole's head-bit beat | 10, and 12 for a hole's head-bit beat |
 | Peak rate, Mono8, at the DMA port | 15.2 pixels a cycle | 15.37 | 15.37 |
-| Power on the workload at TT (goal) | 95.2 mW | 104.28 mW (open) | 103.72 mW (open) |
-| Cells | about 48,000 planned, corrected to 66,000 | 57,011 synthesized, 59,756 placed and routed | 56,820 synthesized, 60,025 routed |
+| Power on the workload at TT (goal) | 95.2 mW | 103.13 mW (open) | 103.72 mW (open) |
+| Cells | about 48,000 planned, corrected to 66,000 | 57,011 synthesized, 59,772 placed and routed | 56,820 synthesized, 60,025 routed |
 | Macro area | 6,500 to 6,506 um2 | 6,503 um2 (14 macros) | 6,503 um2 (14 macros) |
 | Coverage | 90% lines and branches | 99.3% lines, 99.2% branches, no exclusions | 99.2% lines, 98.9% branches, no exclusions |
 | Mutants | 26 of 30 | 26 of 30, 17 of 20 in control logic | 25 of 30 (open), 17 of 20 in control logic |
 
-Release 2.1's figures are from run r22, release 2.0's from run r17 (release 1.2's, run r13, are in its commit 132cb42). Timing, IR, power and the goals come from
+Release 2.1's figures are from run r23, release 2.0's from run r17 (release 1.2's, run r13, are in its commit 132cb42). Timing, IR, power and the goals come from
 `signoff run`, insertion, skew and chains from the own checks on the final layout. Every path that touches a memory
 rests on typical-only Liberty, derated 10%, and memory power on the specified figures, so those results are
-estimates. `runs/signoff.csv` holds r22's main figures, written by `signoff run --record`.
+estimates. `runs/signoff.csv` holds r23's main figures, written by `signoff run --record`.
 
-Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r22's layout (ps; in shift
+Insertion delay and skew per domain, mode and corner, from `scripts/clock_report.tcl` on r23's layout (ps; in shift
 from the controller outputs, where the scan clocks are defined):
 
 | Mode | Clock | SS insertion | SS skew | FF insertion | FF skew |
 |---|---|---|---|---|---|
-| `func`, `capture` | `core_clk` | 326.1 to 398.8 | 72.7 | 236.2 to 303.7 | 67.5 |
-| `func`, `capture` | `rx_clk` | 196.0 to 233.8 | 37.8 | 129.3 to 164.5 | 35.2 |
-| `shift` | `scan_clk_core` | 247.1 to 319.7 | 72.6 | 181.8 to 249.3 | 67.5 |
-| `shift` | `scan_clk_rx` | 129.4 to 167.3 | 37.9 | 88.8 to 124.0 | 35.2 |
+| `func`, `capture` | `core_clk` | 323.3 to 393.8 | 70.5 | 233.1 to 297.9 | 64.8 |
+| `func`, `capture` | `rx_clk` | 195.4 to 233.7 | 38.3 | 128.6 to 164.8 | 36.2 |
+| `shift` | `scan_clk_core` | 244.2 to 314.7 | 70.5 | 178.8 to 243.5 | 64.7 |
+| `shift` | `scan_clk_rx` | 128.8 to 167.1 | 38.3 | 88.0 to 124.3 | 36.3 |
 
 The latest `core_clk` sink is a payload FIFO memory's read clock pin behind its memory buffer. Release 2.0's tree
 (r17) reached its latest sink at 409.7 ps with 91.7 ps of skew, release 1.2's its latest register at 327.1 ps.
@@ -249,7 +253,7 @@ Verilog, KLayout, Python 3 and the ASAP7 kit. `make model` needs Debian's `rumur
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutants through `signoff`, the flow through detailed placement with the floorplan check, `signoff --early` on the placed database, and the own RTL checks |
 | `make bench` | The testbench's twelve runs on the RTL |
-| `make final` | Clock trees, routing, timing ECO, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
+| `make final` | Clock trees, routing, timing ECO rounds, clock trim, via mend, final database, GDS, netlist, SPEF and LEF into `build/flow/` |
 | `make signoff` | `make final`, the whole `signoff` run, every own check below on the final database and `make handoff`; it fails at the end if any failed |
 | `make own_checks` | Every own check below on the final database (the part of `make signoff` that needs no sign-off output, so it can run beside `signoff run`) |
 | `make handoff` | Hand-off views from the final database into `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, scan chain definitions, SPEF, one SDC per mode and corner and a manifest, each read back in a fresh session |
