@@ -246,11 +246,12 @@ every resent copy of it, so its frame never completes. Just above the longest le
 packet is cut or the trailer right behind it is dropped, so the frame does not end.
 
 The table gives, for a lone packet at 100 Gb/s with ``dma_axis_tready`` high, a payload length up to which every
-packet and its trailer are taken whole. It holds at any phase between the clocks, for headers of 50 to 106 bytes (VLAN
-tag, IPv4 options and extended GVSP header) and with or without idle beats. A row's figure holds for every width in
-its range, and Bayer formats behave as the Mono format of their depth. These widths take 9,000 bytes whole:
+packet and its trailer are taken whole. It holds at the nominal clocks and any phase between them, for headers of 50
+to 106 bytes (VLAN tag, IPv4 options and extended GVSP header) and with or without idle beats. A row's figure holds for
+every width in its range, and Bayer formats behave as the Mono format of their depth. These widths take 9,000 bytes
+whole:
 
-* Mono8: 16, 27 to 32, 42 to 48, 55, 57 to 64, 68 to 80, 83 to 112, 114, and 116 and above.
+* Mono8: 16, 27 to 32, 42 to 48, 55, 57 to 64, 68 to 80, 83 to 112, and 116 and above.
 * Mono10p: 16, 23 to 32, and 36 and above.
 * Mono12p, Mono10Packed and Mono12Packed: 16, and 21 and above.
 
@@ -263,21 +264,21 @@ its range, and Bayer formats behave as the Mono format of their depth. These wid
      - Mono10p
      - 12-bit formats
    * - 17
-     - 1,600
+     - 1,536
      - 2,112
      - 3,072
    * - 18
      - 1,728
      - 2,432
-     - 4,096
+     - 4,160
    * - 19
      - 1,856
      - 2,816
-     - 5,248
+     - 5,120
    * - 20
      - 1,920
      - 3,200
-     - 8,384
+     - 8,192
    * - 21 to 22
      - 2,112
      - 4,288
@@ -287,23 +288,27 @@ its range, and Bayer formats behave as the Mono format of their depth. These wid
      - 9,000
      - 9,000
    * - 25 to 26
-     - 4,032
+     - 3,968
      - 9,000
      - 9,000
    * - 33 to 34
      - 2,688
      - 4,416
      - 9,000
-   * - 35 to 36
-     - 3,392
-     - 5,760
+   * - 35
+     - 3,328
+     - 5,696
+     - 9,000
+   * - 36
+     - 3,648
+     - 9,000
      - 9,000
    * - 37 to 39
      - 3,840
      - 9,000
      - 9,000
    * - 40 to 41
-     - 6,400
+     - 6,336
      - 9,000
      - 9,000
    * - 49 to 52
@@ -311,7 +316,7 @@ its range, and Bayer formats behave as the Mono format of their depth. These wid
      - 9,000
      - 9,000
    * - 53 to 54
-     - 4,992
+     - 5,056
      - 9,000
      - 9,000
    * - 56
@@ -319,7 +324,7 @@ its range, and Bayer formats behave as the Mono format of their depth. These wid
      - 9,000
      - 9,000
    * - 65 to 66
-     - 4,608
+     - 4,672
      - 9,000
      - 9,000
    * - 67
@@ -327,19 +332,25 @@ its range, and Bayer formats behave as the Mono format of their depth. These wid
      - 9,000
      - 9,000
    * - 81 to 82
-     - 7,808
+     - 7,680
      - 9,000
      - 9,000
-   * - 113 to 115
-     - 6,848
+   * - 113
+     - 6,144
+     - 9,000
+     - 9,000
+   * - 114 to 115
+     - 8,640
      - 9,000
      - 9,000
 
-Each figure is the longest length that every measured condition took whole, less a margin of 192 bytes for
-conditions that the measurement did not meet, rounded down to 64 bytes. Widths above 192 in Mono8, 128 in Mono10p
-and 96 in the 12-bit formats were measured only at samples. The figures were measured by
-``scripts/short_lines.py`` on the RTL of release 2.1. The run record *Short lines at 100 Gb/s* gives the measured
-lengths, derives the margin and lists the widths that were sampled rather than measured one by one.
+Each figure is the longest length that every measured condition took whole, less a margin of 192 bytes for conditions
+that the measurement did not meet, rounded down to 64 bytes. Widths above 192 in Mono8, 128 in Mono10p and 96 in the
+12-bit formats were measured only at samples. The figures were measured by ``scripts/short_lines.py`` on the RTL of
+release 2.1, with ``core_clk`` at 888.89 ps and ``rx_clk`` at 2,482.44 ps, and each width up to those limits then took
+its stated length whole in 400 random conditions. Each width that cuts also did in 100 conditions with ``core_clk``
+200 ppm slow and in 100 with it 200 ppm fast. The run record *Short lines at 100 Gb/s* gives the measured lengths,
+derives the margin and lists the widths that were sampled rather than measured one by one.
 
 When a configuration frame ends without error, its command enters a four-entry queue in frame order. A frame that
 finds the queue full is dropped, and you must wait for the queue to drain before sending more than four configuration

@@ -19,9 +19,10 @@ class BenchError(Exception):
     pass
 
 
-def build(folder, cases, jobs, probes=()):
+def build(folder, cases, jobs, probes=(), precision=None):
     """Build the unchanged testbench on the RTL, with any probes bound into it, reading its cases from the cases
-    folder; returns the binary."""
+    folder; returns the binary. A precision such as 1fs overrides every file's time precision, so that the clocks
+    run at their nominal periods instead of periods rounded to 1 ps."""
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not on PATH")
     flow_home = os.environ.get("FLOW_HOME")
@@ -73,6 +74,8 @@ def build(folder, cases, jobs, probes=()):
                "-MAKEFLAGS", f"-j{jobs} OPT_FAST=-O1 OPT_GLOBAL=-O1",
                "-I" + os.path.join(ROOT, "tb", "macros"), "-I" + os.path.join(ROOT, "tb"),
                "-I" + os.path.join(ROOT, "rtl"), "-I" + ROOT] + memories + cells + rtl + bench + probes
+    if precision:
+        command[1:1] = ["--timescale-override", "/" + precision]
     with open(build_log, "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
     if result.returncode != 0 or not os.path.isfile(binary):
@@ -82,11 +85,11 @@ def build(folder, cases, jobs, probes=()):
     return binary
 
 
-def run(binary, name, log_path, timeout, seed=1):
-    """Run one case and return the process exit code."""
+def run(binary, name, log_path, timeout, seed=1, plusargs=()):
+    """Run one case, with any further plusargs, and return the process exit code."""
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run([binary, f"+test={name}", f"+verilator+seed+{seed}"], stdout=log,
+            result = subprocess.run([binary, f"+test={name}", f"+verilator+seed+{seed}", *plusargs], stdout=log,
                                     stderr=subprocess.STDOUT, cwd=ROOT, timeout=timeout)
     except subprocess.TimeoutExpired:
         raise BenchError(f"{name}: the run went past {timeout} s, see {log_path}")

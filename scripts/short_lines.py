@@ -8,6 +8,7 @@ import inspect
 import math
 import os
 import random
+import re
 import shutil
 import sys
 import time
@@ -41,8 +42,10 @@ DEFAULT_WIDTHS = {
 STREAM = 3
 DRAIN_LINES = 64
 
-# The bench rounds both clocks to 1 ps (888 ps and 2,482 ps), so 444 successive lead counts visit every phase
-PHASES = 444
+# The leader's phase against core_clk is set by the idle rx_clk cycles ahead of it. At 1 fs the clocks run at 888.89
+# and 2,482.44 ps, and lead counts of 0 to 887 put the leader at phases no more than 1.9 ps apart.
+PHASES = 888
+CORE_PERIOD_NS = 0.88889
 IP_OPTION_WORDS = 10
 HEADER_MIN = 50
 HEADER_MAX = 106
@@ -60,9 +63,17 @@ parser.add_argument("--margin", type=int, default=192, help="bytes taken off the
 parser.add_argument("--round-to", type=int, default=64, help="safe figures are rounded down to this many bytes")
 parser.add_argument("--every-edge", action="store_true", help="search every trial's own edge, for the spread")
 parser.add_argument("--header", type=int, help="one header length in bytes for every trial")
-parser.add_argument("--every-phase", action="store_true", help="trial n starts at phase n, 444 trials cover them all")
+parser.add_argument("--every-phase", action="store_true",
+                    help=f"trial n starts after n idle rx_clk cycles, {PHASES} trials cover the phases")
 parser.add_argument("--idle-max", type=float, default=0.03, help="largest share of idle beats in a trial")
 parser.add_argument("--plain", action="store_true", help="plain headers, no idle beats and a fixed phase")
+parser.add_argument("--precision", choices=("1fs", "1ps"), default="1fs",
+                    help="bench time precision: 1fs runs the nominal clocks, 1ps rounds them to 888 and 2,482 ps")
+parser.add_argument("--offset-ppm", type=float, default=0.0,
+                    help="core_clk frequency offset against its nominal 1.125 GHz in ppm, rx_clk staying nominal")
+parser.add_argument("--check-doc", metavar="RST",
+                    help="instead of measuring, run --trials random conditions for every width given, at the "
+                         "length that this interface document states for it and below, and fail on any cut")
 parser.add_argument("--build", default=os.path.join(ROOT, "build", "short_lines"))
 parser.add_argument("--bench", help="bench binary built earlier by this script, instead of a new build")
 parser.add_argument("--seed", type=int, default=1)
@@ -99,6 +110,10 @@ if arguments.margin < 0 or arguments.round_to < 1:
     finish(False, "the margin must not be negative and the rounding must be at least 1 byte")
 if not 1 <= arguments.jobs <= 4:
     finish(False, "1 to 4 jobs")
+if abs(arguments.offset_ppm) > 1000:
+    finish(False, "an offset of at most 1,000 ppm")
+if arguments.offset_ppm and arguments.precision != "1fs":
+    finish(False, "a clock offset needs the 1fs precision")
 
 # Build the bench, or take the one given
 cases = os.path.join(arguments.build, "cases")
@@ -109,14 +124,23 @@ if arguments.bench:
     binary = os.path.abspath(arguments.bench)
     if not os.access(binary, os.X_OK):
         finish(False, f"{binary} is not an executable")
+    try:
+        with open(binary + ".precision") as handle:
+            built = handle.read().strip()
+    except OSError:
+        finish(False, f"{binary}.precision is missing, so the bench's time precision is not known")
+    if built != arguments.precision:
+        finish(False, f"{binary} was built at {built}, not at {arguments.precision}")
     say(f"using the bench {binary}")
 else:
     say(f"building the bench in {arguments.build}")
     started = time.time()
     try:
-        binary = bench_runs.build(arguments.build, cases, arguments.jobs)
+        binary = bench_runs.build(arguments.build, cases, arguments.jobs, precision=arguments.precision)
     except BenchError as error:
         finish(False, str(error))
+    with open(binary + ".precision", "w") as handle:
+        handle.write(arguments.precision + "\n")
     say(f"built in {time.time() - started:.0f} s")
 
 
@@ -196,10 +220,15 @@ def write_case(name, fmt, width, length, condition, lines=None):
     return case.write(cases)
 
 
+# A core_clk offset is passed to the bench as its period; rx_clk keeps the case's period
+PLUSARGS = [f"+period_ns={CORE_PERIOD_NS / (1 + arguments.offset_ppm * 1e-6):.9f}"] if arguments.offset_ppm else []
+
+
 def simulate(name, fmt, width, length, condition, lines=None):
     folder = write_case(name, fmt, width, length, condition, lines)
     log_path = os.path.join(logs, name + ".log")
-    outcome = bench_runs.read_log(log_path, bench_runs.run(binary, name, log_path, arguments.timeout))
+    outcome = bench_runs.read_log(log_path, bench_runs.run(binary, name, log_path, arguments.timeout,
+                                                           plusargs=PLUSARGS))
     outcome["log"] = log_path
     shutil.rmtree(folder)
     return outcome
@@ -356,14 +385,170 @@ def spread(result):
     return max(min(edges[index:index + group]) - low for index in range(0, len(edges) - group + 1, group))
 
 
+# Check the figures that an interface document states
+DOC_FORMATS = {"Mono8": ["mono8"], "Mono10p": ["mono10p"], "Mono12p": ["mono12p"], "Mono10Packed": ["mono10packed"],
+               "Mono12Packed": ["mono12packed"], "12-bit formats": ["mono12p", "mono10packed", "mono12packed"]}
+WHOLE_LEAD = "These widths take 9,000 bytes whole:"
+TABLE_LEAD = ".. list-table:: Longest packet taken whole at 100 Gb/s (bytes)"
+
+
+def width_items(text, where):
+    """(first, last) pairs of a list such as '16, 27 to 32, and 116 and above'; last is None for 'and above'."""
+    items = []
+    for item in text.rstrip(".").split(","):
+        item = re.sub(r"^\s*and\s+", "", item).strip()
+        match = re.fullmatch(r"(\d+)(?: to (\d+)| and above)?", item)
+        if not match:
+            raise ValueError(f"{where}: cannot read the widths '{item}'")
+        first = int(match.group(1))
+        last = None if item.endswith("above") else int(match.group(2) or first)
+        items.append((first, last))
+    return items
+
+
+def read_doc(path):
+    """Figures by format: a list of (first, last, length) entries from the whole-width list and the table."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    entries = {name: [] for name in FORMATS}
+    # The list follows the paragraph that ends with the lead, however its lines are wrapped
+    starts = []
+    paragraph = []
+    for index, line in enumerate(lines):
+        paragraph = paragraph + [line] if line.strip() else []
+        if paragraph and " ".join(" ".join(paragraph).split()).endswith(WHOLE_LEAD):
+            starts.append(index)
+    if len(starts) != 1:
+        raise ValueError(f"{path}: '{WHOLE_LEAD}' found {len(starts)} times")
+    index = starts[0] + 1
+    while index < len(lines) and not lines[index].strip():
+        index += 1
+    bullets = 0
+    while index < len(lines) and lines[index].startswith("* "):
+        names, _, items = lines[index][2:].partition(": ")
+        formats = [DOC_FORMATS.get(name.strip()) for name in re.split(r",\s*|\s+and\s+", names)]
+        if not items or None in formats:
+            raise ValueError(f"{path}:{index + 1}: cannot read the formats '{names}'")
+        for first, last in width_items(items, f"{path}:{index + 1}"):
+            for group in formats:
+                for name in group:
+                    entries[name].append((first, last, PAYLOAD_MAX))
+        bullets += 1
+        index += 1
+    starts = [index for index, line in enumerate(lines) if line.strip() == TABLE_LEAD]
+    if len(starts) != 1 or not bullets:
+        raise ValueError(f"{path}: the table or the list of whole widths was not found once")
+    rows = []
+    for line in lines[starts[0] + 1:]:
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[7:].strip())
+        elif line.strip() and not line.startswith("   :"):
+            break
+    if len(rows) < 2 or rows[0][0] != "Width" or any(len(row) != len(rows[0]) for row in rows):
+        raise ValueError(f"{path}: the table has no header row or rows of unequal length")
+    groups = [DOC_FORMATS.get(name) for name in rows[0][1:]]
+    if None in groups:
+        raise ValueError(f"{path}: cannot read the table's columns {rows[0][1:]}")
+    for row in rows[1:]:
+        (first, last), = width_items(row[0], f"{path}: table row {row[0]}")
+        for group, cell in zip(groups, row[1:]):
+            if not re.fullmatch(r"\d{1,3}(,\d{3})?", cell):
+                raise ValueError(f"{path}: table row {row[0]}: cannot read the length '{cell}'")
+            for name in group:
+                entries[name].append((first, last, int(cell.replace(",", ""))))
+    return entries
+
+
+def doc_length(entries, width):
+    """The one length that the document gives a width; an error if it gives none or two that differ."""
+    lengths = {length for first, last, length in entries if first <= width and (last is None or width <= last)}
+    if len(lengths) != 1:
+        raise ValueError(f"the document gives {'no length' if not lengths else sorted(lengths)}")
+    return lengths.pop()
+
+
+def check_job(target):
+    """Random conditions at the stated length, and a quarter of them at a length up to 1 KB below it."""
+    format_name, width, length = target
+    started = time.time()
+    runner = Width(format_name, width)
+    rng = random.Random(f"{arguments.seed} check {format_name} {width}")
+    misses = []
+    for trial in range(arguments.trials):
+        tried = length if trial % 4 else rng.randint(max(PAYLOAD_MIN, length - 1024), length)
+        condition = Condition() if arguments.plain else Condition(rng)
+        kind = runner.run(tried, condition, f"k{trial}")
+        if kind != "whole":
+            misses.append((tried, kind, condition.text()))
+    return {"format": format_name, "width": width, "length": length, "runs": runner.runs, "misses": misses,
+            "others": runner.others, "seconds": time.time() - started}
+
+
+def check_doc():
+    try:
+        entries = read_doc(arguments.check_doc)
+    except (OSError, ValueError) as error:
+        finish(False, str(error))
+    checks = []
+    for name, width in targets:
+        try:
+            checks.append((name, width, doc_length(entries[name], width)))
+        except ValueError as error:
+            finish(False, f"{name} width {width}: {error}")
+    say(f"checking {len(checks)} widths against {arguments.check_doc}, {arguments.trials} trials each, "
+        f"{clock_text}, {conditions}, {arguments.jobs} jobs")
+    os.makedirs(os.path.join(logs, "kept"), exist_ok=True)
+    started = time.time()
+    results = []
+    try:
+        with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+            for future in concurrent.futures.as_completed([pool.submit(check_job, check) for check in checks]):
+                result = future.result()
+                results.append(result)
+                say(f"{result['format']} width {result['width']} at {result['length']}: {len(result['misses'])} "
+                    f"misses in {result['runs']} runs, {result['seconds']:.0f} s ({len(results)} of {len(checks)}, "
+                    f"{time.time() - started:.0f} s)")
+    except (BenchError, ModelError) as error:
+        finish(False, str(error))
+    order = {(name, width): index for index, (name, width, _) in enumerate(checks)}
+    results.sort(key=lambda result: order[(result["format"], result["width"])])
+    check_path = os.path.join(arguments.build, "checks.csv")
+    with open(check_path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["format", "width", "stated", "runs", "misses", "cut", "trailer", "other"])
+        for result in results:
+            kinds = [kind for _, kind, _ in result["misses"]]
+            writer.writerow([result["format"], result["width"], result["length"], result["runs"], len(kinds),
+                             kinds.count("cut"), kinds.count("trailer"), kinds.count("other")])
+    say(f"checked in {time.time() - started:.0f} s, {sum(result['runs'] for result in results)} runs, "
+        f"figures in {check_path}")
+    missed = [result for result in results if result["misses"]]
+    for result in missed:
+        for tried, kind, text in result["misses"]:
+            say(f"{result['format']} width {result['width']} stated {result['length']}: {kind} at {tried} bytes "
+                f"({text})")
+    if missed:
+        finish(False, f"{len(missed)} of {len(results)} widths missed their stated length")
+    finish(True, f"{len(results)} widths took their stated lengths whole in every run")
+
+
 # Measure every width
 period = inspect.signature(Case).parameters["rx_period_ps"].default
+core_period = 1000 * CORE_PERIOD_NS / (1 + arguments.offset_ppm * 1e-6)
+if arguments.precision == "1ps":
+    clock_text = f"core_clk {2 * int(core_period / 2)} ps and rx_clk {2 * int(period / 2)} ps (rounded to 1 ps)"
+else:
+    clock_text = f"core_clk {core_period:.3f} ps ({arguments.offset_ppm:+.0f} ppm) and rx_clk {period} ps"
 phases = "phases in order" if arguments.every_phase else f"random phase of {PHASES}"
 headers = f"header {arguments.header} bytes" if arguments.header else f"header {HEADER_MIN} to {HEADER_MAX} bytes"
 conditions = "plain headers, no idle beats, one phase" if arguments.plain else (
     f"{phases}, {headers}, half the trials up to {100 * arguments.idle_max:.0f}% idle beats")
+if arguments.check_doc:
+    check_doc()
 say(f"{len(targets)} widths, {arguments.trials} trials each, bisection in steps of {arguments.step} bytes up to "
-    f"{PAYLOAD_MAX}, {arguments.checks} checks a round, rx_clk {period} ps, {conditions}, {arguments.jobs} jobs")
+    f"{PAYLOAD_MAX}, {arguments.checks} checks a round, {clock_text}, {conditions}, {arguments.jobs} jobs")
 os.makedirs(os.path.join(logs, "kept"), exist_ok=True)
 started = time.time()
 results = []

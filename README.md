@@ -290,9 +290,13 @@ corner and `scripts/ir_map.py` draws sign-off's static IR drop as a small pictur
 
 Two measurements for the documents are run by hand and are not part of CI. `scripts/short_lines.py` finds, for every
 pixel format and line width that can cut a packet, the longest lone packet at the full MAC rate that is taken whole
-at random clock phases, header lengths and idle beats, and the DMA beats and pixel rate per line. `scripts/config_window.py` sweeps the idle gap between a configuration frame and the next packet
-of a configured stream and reports the gaps at which that packet is dropped. Both build the unchanged testbench with
-Verilator under `build/` and fail on any bench output that they cannot read.
+at random clock phases, header lengths and idle beats, and the DMA beats and pixel rate per line. With
+`--check-doc doc/interface.rst` it instead runs random conditions at the lengths that the interface states and fails
+on any cut. It builds the bench at a time precision of 1 fs, so that the clocks run at their nominal periods rather
+than rounded to 1 ps, and `--offset-ppm` moves `core_clk` off its nominal frequency. `scripts/config_window.py`
+sweeps the idle gap between a configuration frame and the next packet of a configured stream and reports the gaps at
+which that packet is dropped. Both build the unchanged testbench with Verilator under `build/` and fail on any bench
+output that they cannot read.
 
 ## Layout of the repository
 
