@@ -258,6 +258,9 @@ mid-traffic. Its findings are numbered RR.
      - minor
      - A command that ``core_fetch`` has taken from its read pipeline is completed, and one still in flight is
        dropped with its halves.
-     - ``reset_rx``: the command waits in ``core_fetch`` for a place in a full request queue (not for a close
-       record) when ``rx_rst_n`` falls 60 ``rx_clk`` cycles after its last beat, and its close and new settings are
-       checked after the release. A command that completes while the echo is still asserted is not covered.
+     - ``reset_rx``: the command waits in ``core_fetch`` for a place in a full request queue when ``rx_rst_n``
+       falls, and its close and new settings are checked after the release. A command taken just before the fall
+       completes while ``fifo_clear`` is asserted and is checked the same way. A command held in the FIFO by a
+       full burst-record queue is dropped with the FIFO, and its frame is checked in the old settings. A taken
+       command whose close waits for a record place is not covered. A read needs four free places, so at least four
+       records must enter the queue between the command's read and its close, and no case does that.

@@ -1257,7 +1257,9 @@ author than the RTL, checks the RTL and netlists under ``signoff``. The runs are
        a core reset also falls inside a 9,000-byte packet and is released while the packet still arrives, so that
        only the pixels written before the reset may leave and the frames right behind the packet are checked. In
        ``reset_rx`` a receive reset falls while a stream-settings command waits in ``core_fetch`` for a place in
-       a full request queue, and the command's close and new settings are checked after the release.
+       a full request queue, and the command's close and new settings are checked after the release. A second
+       command is taken just before the fall and completes while ``fifo_clear`` is asserted. A third waits in the
+       FIFO behind a full burst-record queue and is dropped, so its frame goes on in the old settings.
    * - ``widths``
      - Line widths that are not a multiple of 16, in every format, and short lines. Frames that run past line
        65,535, in order and placed, and packets beyond that line between in-order packets.

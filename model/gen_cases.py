@@ -817,6 +817,7 @@ def reset_case(name, seed, which):
         core_reset_inside_packet(case)
     elif which == RESET_RX:
         rx_reset_behind_command(case)
+        rx_reset_around_commands(case)
     case.end()
     return case
 
@@ -904,6 +905,77 @@ def rx_reset_behind_command(case, pause=60):
     if send_step(case, open_block, 2) != "stale":
         raise ModelError("reset_rx: the open frame's next packet is not dropped")
     send_block(case, case.block(port_of(stream), MONO12P, 320, 10, 1200))
+    case.wait()
+
+
+def rx_reset_around_commands(case, fillers=22, pause=8):
+    """Two receive resets around a stream-settings command for a stream with an open frame.
+
+    In the first, the DMA port is stalled and each leader of an empty frame ends the one before it, so that the
+    frame-end records fill dma_out's queue. core_fetch then holds its next read with fewer than four free
+    places, and the command waits in the FIFO when rx_rst_n falls. It is dropped with the FIFO, and the open
+    frame goes on in its old settings. The first 22 leaders are read and the 23rd would be held, so exactly the
+    command is left in the FIFO.
+
+    In the second, rx_rst_n falls 8 rx_clk cycles after the command's last beat. core_fetch has then taken the
+    command, which completes while fifo_clear is asserted: the open frame's last pixels are delivered, and the
+    stream's next frame comes in the new settings. One cycle less or more still lands in that window, and 6 or
+    fewer drop the command in flight."""
+    held, filler, taken, other = 11, 27, 10, 26
+    case.tready(READY_HIGH)
+    case.rready(READY_HIGH)
+    case.configure(held, MONO8, 256, 1000, port_of(held))
+    case.configure(filler, MONO8, 64, 256, port_of(filler))
+    case.configure(taken, MONO8, 256, 1000, port_of(taken))
+    case.configure(other, MONO10P, 100, 500, port_of(other))
+
+    # open a frame and fill the record queue behind a stalled DMA port
+    # The idle time lets the frame's words drain first, because a stall inside its packet would hold the read.
+    open_block = case.block(port_of(held), MONO8, 256, 8, 1000)
+    send_block(case, open_block, ["L", 1])
+    case.rready(READY_HIGH, after=300)
+    case.tready(READY_LOW)
+    for _ in range(fillers):
+        filler_block = case.block(port_of(filler), MONO8, 64, 1, 256, size=0)
+        send_step(case, filler_block, "L", idle=2)
+    case.idle(100)
+
+    # queue the command behind the held read and reset
+    if case.send(stream_frame(held, MONO12P, 320, 1200), apply=False) != "ignored":
+        raise ModelError("reset_rx: the held settings command is applied")
+    case.idle(100)
+    case.reset(RESET_RX, pause=20, strict=True)
+
+    # map again and finish both frames in the old settings
+    case.idle(8)
+    for mapped in (held, filler):
+        case.send(map_frame(mapped, port_of(mapped), 1))
+        case.idle(16)
+    send_block(case, open_block, list(range(2, open_block.count + 1)) + ["T"], idle=2)
+    send_step(case, filler_block, "T", idle=2)
+    case.wait()
+
+    # open a frame that ends inside a word, and leave its stream for another
+    open_block = case.block(port_of(taken), MONO8, 256, 8, 1000)
+    send_block(case, open_block, ["L", 1])
+    other_block = case.block(port_of(other), MONO10P, 100, 10, 500)
+    send_block(case, other_block, ["L", 1], idle=2)
+    case.idle(100)
+
+    # reset just after core_fetch has taken the command
+    if case.send(stream_frame(taken, MONO12P, 320, 1200), open_frame=True) != "stream":
+        raise ModelError("reset_rx: the settings command is not taken")
+    case.reset(RESET_RX, pause=pause, strict=True)
+
+    # map again, finish the other frame and send the stream's next frames
+    case.idle(8)
+    for mapped in (taken, other):
+        case.send(map_frame(mapped, port_of(mapped), 1))
+        case.idle(16)
+    send_block(case, other_block, list(range(2, other_block.count + 1)) + ["T"], idle=2)
+    if send_step(case, open_block, 2) != "stale":
+        raise ModelError("reset_rx: the open frame's next packet is not dropped")
+    send_block(case, case.block(port_of(taken), MONO12P, 320, 10, 1200))
     case.wait()
 
 
